@@ -185,9 +185,30 @@ module mrg_lane #(
   assign tail_done = (burst_valid & burst_prediction & (burst_epoch ^ {4{slot_parity}})) == '0;
   assign debt_added = {1'b0, slot_debt} + 4'(slot_cycle - 5'd23);
   assign slot_over = (slot_cycle >= 5'd23) | ((slot_cycle == 5'd22) & (slot_debt != '0));
-  assign advance_ok = slot_over & (~list_valid | list_ready) & template_done & prediction_done & tail_done;
   assign late_entry = ~list_valid & (slot_cycle < ENTRY_CYCLES);
-  assign advance = (advance_ok & ~idle) | (shape_valid & idle);
+
+  // The advance loads every stage register of the lane, so it is built from
+  // registered copies of its terms (ADVANCE TERMS below), each equal to the
+  // term it copies in every cycle after reset. The slot ends on the same
+  // cycle as with the terms themselves.
+  logic       slot_over_q;
+  logic       source_done_q;
+  logic       template_done_q;
+  logic       prediction_done_q;
+  logic       tail_done_q;
+  logic       idle_q;
+  logic       list_done;
+
+  assign advance_ok = slot_over_q & (~list_valid | (list_done & source_done_q)) & template_done_q & prediction_done_q & tail_done_q;
+  assign advance = (advance_ok & ~idle_q) | (shape_valid & idle_q);
+
+  // The stage registers load on stage_shift, the advance of a lane that holds
+  // a shape. Their gates are open only while a stage is valid, and then the
+  // lane is not idle and the two are equal, so the dispatcher's choice of
+  // lane (shape_valid) stays off this fanout.
+  logic       stage_shift;
+
+  assign stage_shift = advance_ok & ~idle_q;
   assign open = advance_ok | idle | late_entry;
   assign open_ahead = advance_ok
                     | idle
@@ -261,7 +282,6 @@ module mrg_lane #(
 
   logic [9:0][84:0] list_motion;
   logic [3:0]       list_length;
-  logic             list_done;
 
   mrg_list builder (
     .clk           (clk),
@@ -482,8 +502,8 @@ module mrg_lane #(
   assign list_stage.prediction_samples = list_prediction_samples;
 
   // A stage advances only at the end of its slot, so its gate opens on the
-  // registered slot count and the registers load on advance. The advance
-  // itself is too deep for a gate enable.
+  // registered slot count and the registers load on stage_shift, which is
+  // too deep for a gate enable.
   mrg_clock_gate template_gate (
     .clk     (clk),
     .enable  ((slot_over & list_valid) | rst),
@@ -506,19 +526,19 @@ module mrg_lane #(
   );
 
   always_ff @(posedge template_clock) begin
-    if (advance | rst) begin
+    if (stage_shift | rst) begin
       template_stage <= list_stage;
     end
   end
 
   always_ff @(posedge prediction_clock) begin
-    if (advance | rst) begin
+    if (stage_shift | rst) begin
       prediction_stage <= template_stage;
     end
   end
 
   always_ff @(posedge tail_clock) begin
-    if (advance | rst) begin
+    if (stage_shift | rst) begin
       tail_samples <= prediction_stage.prediction_samples;
     end
   end
@@ -742,6 +762,95 @@ module mrg_lane #(
       end
     end
   end
+
+  // ADVANCE TERMS
+  // Each term of advance_ok is registered from the next state of the
+  // registers that it reads, so that advance is a few gates from flops. The
+  // next states below repeat the update rules of the slot control, request
+  // schedule, source read and burst registers, without reset; the reset
+  // values of the copies are those of the terms after reset. A stage length
+  // is taken as loaded on every advance: where its gate stays closed, its
+  // valid bit is clear and the length is not read.
+  logic [4:0] slot_cycle_next;
+  logic       list_valid_next;
+  logic       template_valid_next;
+  logic       prediction_valid_next;
+  logic [3:0] template_next_next;
+  logic [3:0] template_length_next;
+  logic [3:0] prediction_next_next;
+  logic [3:0] prediction_length_next;
+  logic [2:0] prediction_count_next;
+  logic [3:0] source_next_next;
+  logic [1:0] source_flight_next;
+  logic [3:0] burst_valid_next;
+  logic [3:0] burst_prediction_next;
+  logic [3:0] burst_epoch_next;
+  logic       slot_parity_next;
+
+  assign slot_cycle_next = advance ? 5'd0 : (slot_cycle != 5'd31) ? slot_cycle + 5'd1 : slot_cycle;
+  assign list_valid_next = advance ? shape_valid : list_valid | shape_valid;
+  assign template_valid_next = advance ? list_valid : template_valid;
+  assign prediction_valid_next = advance ? template_valid : prediction_valid;
+  assign template_next_next = advance ? 4'd0 : template_next + {3'd0, template_issue};
+  assign template_length_next = advance ? list_length : template_stage.length;
+  assign prediction_next_next = advance ? 4'd0 : prediction_next + {3'd0, prediction_issue};
+  assign prediction_length_next = advance ? template_stage.length : prediction_stage.length;
+  assign prediction_count_next = (prediction_length_next > 4'd6) ? 3'd6 : prediction_length_next[2:0];
+  assign source_next_next = shape_valid ? 4'd0 : source_granted ? source_following : source_next;
+  assign source_flight_next = {source_flight[0], source_granted};
+  assign slot_parity_next = slot_parity ^ advance;
+
+  always_comb begin
+    burst_valid_next = burst_valid;
+    burst_prediction_next = burst_prediction;
+    burst_epoch_next = burst_epoch;
+    if (template_start | prediction_start) begin
+      burst_valid_next[burst_tail] = 1'b1;
+      burst_prediction_next[burst_tail] = prediction_start;
+      burst_epoch_next[burst_tail] = slot_parity;
+    end
+    if (burst_pop) begin
+      burst_valid_next[burst_head] = 1'b0;
+    end
+  end
+
+  // A slot that advances starts again at cycle 0, so its copy of slot_over
+  // reads the debt only when the slot runs on.
+  always_ff @(posedge lane_clock) begin
+    if (rst) begin
+      slot_over_q <= 1'b1;
+      source_done_q <= 1'b1;
+      template_done_q <= 1'b1;
+      prediction_done_q <= 1'b1;
+      tail_done_q <= 1'b1;
+      idle_q <= 1'b1;
+    end else begin
+      slot_over_q <= (slot_cycle_next >= 5'd23) | ((slot_cycle_next == 5'd22) & ~advance & (slot_debt != '0));
+      source_done_q <= (source_next_next == 4'd8) & (source_flight_next == 2'b00);
+      template_done_q <= ~template_valid_next | (template_next_next == template_length_next);
+      prediction_done_q <= ~prediction_valid_next | (prediction_next_next == {prediction_count_next, 1'b0});
+      tail_done_q <= (burst_valid_next & burst_prediction_next & (burst_epoch_next ^ {4{slot_parity_next}})) == '0;
+      idle_q <= ~list_valid_next & ~template_valid_next & ~prediction_valid_next & (burst_valid_next == '0);
+    end
+  end
+
+  // Each copy equals its term in every cycle after the first reset.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_slot_over: assert property (@(posedge clk) disable iff (rst | ~reset_seen) slot_over_q == slot_over);
+  a_source_done: assert property (@(posedge clk) disable iff (rst | ~reset_seen) source_done_q == source_done);
+  a_template_done: assert property (@(posedge clk) disable iff (rst | ~reset_seen) template_done_q == template_done);
+  a_prediction_done: assert property (@(posedge clk) disable iff (rst | ~reset_seen) prediction_done_q == prediction_done);
+  a_tail_done: assert property (@(posedge clk) disable iff (rst | ~reset_seen) tail_done_q == tail_done);
+  a_idle: assert property (@(posedge clk) disable iff (rst | ~reset_seen) idle_q == idle);
+  a_stage_shift: assert property (@(posedge clk) disable iff (rst | ~reset_seen)
+    (list_valid | template_valid | prediction_valid) |-> (stage_shift == advance));
 
   // RESPONSE CAPTURE
   logic [159:0] response_samples;
