@@ -5,8 +5,10 @@ NETLIST ?= $(BUILD_DIR)/synth/$(BLOCK).v
 SDC ?= flow/$(BLOCK)/func.sdc
 IMAGE ?= runs/$(BLOCK)_place.png
 SKIP_REPAIR ?= 0
+# Empty: the detailed router runs until clean; a number ends it after that many passes (0 is one)
+ROUTE_ITERATIONS ?=
 
-export BLOCK THREADS BUILD_DIR NETLIST SDC IMAGE SKIP_REPAIR
+export BLOCK THREADS BUILD_DIR NETLIST SDC IMAGE SKIP_REPAIR ROUTE_ITERATIONS
 
 # save_image draws without a display
 export QT_QPA_PLATFORM := offscreen
@@ -86,7 +88,7 @@ $(BUILD_DIR)/4_1_global_route.key: $(GLOBAL_ROUTE_INPUTS) FORCE
 	$(call write_key,$(GLOBAL_ROUTE_INPUTS),SKIP_REPAIR=$(SKIP_REPAIR))
 
 $(BUILD_DIR)/4_route.key: $(ROUTE_INPUTS) FORCE
-	$(call write_key,$(ROUTE_INPUTS))
+	$(call write_key,$(ROUTE_INPUTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
 $(BUILD_DIR)/final.key: $(FINAL_INPUTS) FORCE
 	$(call write_key,$(FINAL_INPUTS))
@@ -200,8 +202,29 @@ signoff-floorplan: final
 
 SIGNOFF_STEPS := signoff-run signoff-checks signoff-floorplan
 
+# The layout, GDS and views are built first, once; the three steps then read them side by side,
+# each with its log in $(LOGS), and a step that fails does not stop the others.
+define run_steps_together
+@rm -f $(foreach step,$(1),$(LOGS)/$(step).rc); \
+for step in $(1); do \
+  { $(MAKE) --no-print-directory $$step > $(LOGS)/$$step.log 2>&1; echo $$? > $(LOGS)/$$step.rc; } & \
+done; wait; \
+passed=0; failed=0; \
+for step in $(1); do \
+  if [ "$$(cat $(LOGS)/$$step.rc 2>/dev/null)" = 0 ]; then \
+    passed=$$((passed + 1)); echo "PASS $$step"; \
+  else \
+    failed=$$((failed + 1)); echo "FAIL $$step (log $(LOGS)/$$step.log)"; \
+  fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS))
+	@mkdir -p $(LOGS)
+	$(MAKE) --no-print-directory gds views
+	$(call run_steps_together,$(SIGNOFF_STEPS))
 
 # PROJECT CHECKS
 include tests/checks.mk

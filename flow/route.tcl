@@ -53,7 +53,7 @@ load_database $build_dir/4_1_global_route.odb
 # The layers come from set_routing_layers in the database's settings. ROUTE_ITERATIONS
 # ends the search early for a first measured layout; the router's default runs until clean.
 set iterations {}
-if {[info exists ::env(ROUTE_ITERATIONS)]} {
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
   set iterations [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 }
 detailed_route \
