@@ -510,8 +510,8 @@ opens on an earlier registered condition that covers it (the slot count for
 the pipeline stages, a held shape for the list stage) and the registers load
 on the exact condition. That condition, the end of a slot, loads every
 stage register of the lane, about 3,300, so it is built from registered
-copies of the slot's end terms (slot count, list and source reads done,
-requests sent, prediction beats back, lane idle). Each copy is loaded with
+copies of the slot's end terms (slot count, source reads done, requests
+sent, prediction beats back, lane idle) and the list builder's own done flag. Each copy is loaded with
 the term's value for the next cycle, computed from the next state of the
 registers that the term reads, and equals the term in every cycle after
 reset; the RTL asserts this equality in simulation.

@@ -162,7 +162,6 @@ module mrg_lane #(
   logic       slot_parity;
   logic       next_shape;
   logic       idle;
-  logic       list_ready;
   logic       template_done;
   logic       prediction_done;
   logic       tail_done;
@@ -403,7 +402,6 @@ module mrg_lane #(
   assign src_pend = list_valid & (source_next != 4'd8);
   assign source_granted = src_req & src_gnt;
   assign source_done = (source_next == 4'd8) & (source_flight == 2'b00);
-  assign list_ready = list_done & source_done;
 
   always_ff @(posedge lane_clock) begin
     if (source_granted) begin
@@ -834,7 +832,9 @@ module mrg_lane #(
     end
   end
 
-  // Each copy equals its term in every cycle after the first reset.
+  // Each copy equals its term in every cycle after the first reset. From a
+  // random start reset_seen may begin high, which can only raise a false alarm
+  // before the first reset.
   logic reset_seen;
 
   always_ff @(posedge clk) begin
@@ -850,7 +850,7 @@ module mrg_lane #(
   a_tail_done: assert property (@(posedge clk) disable iff (rst | ~reset_seen) tail_done_q == tail_done);
   a_idle: assert property (@(posedge clk) disable iff (rst | ~reset_seen) idle_q == idle);
   a_stage_shift: assert property (@(posedge clk) disable iff (rst | ~reset_seen)
-    (list_valid | template_valid | prediction_valid) |-> (stage_shift == advance));
+    ~(list_valid | template_valid | prediction_valid) | (stage_shift == advance));
 
   // RESPONSE CAPTURE
   logic [159:0] response_samples;
