@@ -361,7 +361,11 @@ arrived. The shapes then move on together. A shape's prediction requests
 start only while the lane owes fewer than two results, so a result always has
 room when its beats come back. A new shape enters list build at the start of
 a slot, in the next three cycles while the list stage is still empty, or at
-once into an idle lane.
+once into an idle lane. A shape that already waits in the dispatcher when a
+slot of 24 cycles ends enters at the start of the next slot. After a slot
+that ends early on a debt or runs over, it may enter in the next three
+cycles instead, because the lane calls for the next shape early only in slot
+cycle 22 (open_ahead).
 
 With a round trip of at most 16 cycles, the last template beat of a shape
 arrives by cycle 1 of the next slot and its sorted order is ready before that

@@ -216,6 +216,14 @@ module mrg_tb;
   bit forced_shape_valid;
   int stream_first_cycle [$];
   int starved_cycles;
+  int shape_offer_since;
+  int last_accept_cycle;
+  int last_accept_offer_since;
+  logic [7:0] last_accept_tag;
+  int sole_lane;                         // the only enabled lane, -1 while there are more or a change is pending
+  int sole_lane_since;
+  int last_store_traffic;
+  int entries_judged;
 
   // load and write drivers
   int source_beats_left;
@@ -333,7 +341,21 @@ module mrg_tb;
 
   function automatic void track_lanes();
     bit unassigned;
+    int sole;
     unassigned = unassigned_shapes();
+    sole = -1;
+    if ($countones(model.registers.lane_enable) == 1)
+      sole = lowest_enabled(model.registers.lane_enable);
+    if (pending_write != null && pending_write.address == ADDR_CTRL)
+      sole = -1;
+    if (alternative != null && alternative.lane_enable != model.registers.lane_enable)
+      sole = -1;
+    if (sole != sole_lane) begin
+      sole_lane = sole;
+      sole_lane_since = cycle;
+    end
+    if (src_valid || col_valid || mw_valid || stores_busy())
+      last_store_traffic = cycle;
     for (int l = 0; l < LANES; l++)
       lane_shapes[l] = 0;
     foreach (inflight[tag])
@@ -441,6 +463,9 @@ module mrg_tb;
       return;
     idle_before = all_lanes_idle(IDLE_MARGIN) && !unassigned_shapes();
     shape_offering = 0;
+    last_accept_cycle = cycle;
+    last_accept_offer_since = shape_offer_since;
+    last_accept_tag = shp_data[23:16];
     nibble_reserved[shp_data[19:16]] = 0;
     if (shapes_to_send > 0)
       shapes_to_send--;
@@ -538,6 +563,41 @@ module mrg_tb;
       void'(lane_history[lane].pop_front());
   endfunction
 
+  // A shape that waits at the port while the only enabled lane is busy
+  // enters list build at the start of the lane's next slot, the slot in
+  // which the lane's previous shape sends its first template request. The
+  // shape port register puts its acceptance at least one cycle before that.
+  // Only a slot that follows one of exactly SLOT cycles is judged, since
+  // after a slot that ends early on a debt or runs over, the shape may enter
+  // in the next three cycles instead.
+  function automatic void check_waiting_entry(shape_record shape, int lane);
+    shape_record previous;
+    int count;
+    int slot_start;
+    count = lane_history[lane].size();
+    if (count < 2)
+      return;
+    previous = lane_history[lane][count - 2];
+    slot_start = shape.first_request_cycle - 1;
+    if (sole_lane != lane || sole_lane_since > previous.accept_cycle)
+      return;
+    if (previous.complete_cycle >= 0 || shape.first_request_cycle - previous.first_request_cycle != SLOT)
+      return;
+    if (in_reset || slot_start - SLOT <= release_edge + 2 || last_store_traffic >= slot_start - UNCERTAIN_WINDOW)
+      return;
+    if (shape_offering && shape_offer_since <= slot_start - 2) begin
+      entries_judged++;
+      fail($sformatf("shape tag %02h waited at the port from cycle %0d, lane %0d alone started a slot at cycle %0d (first request of shape tag %02h), the shape is still not taken",
+                     shape_offer_data[23:16], shape_offer_since, lane, slot_start, shape.shape.tag));
+    end
+    if (last_accept_cycle < slot_start - 1 || last_accept_offer_since > slot_start - 2)
+      return;
+    entries_judged++;
+    if (last_accept_cycle >= slot_start)
+      fail($sformatf("shape tag %02h waited at the port from cycle %0d, lane %0d alone started a slot at cycle %0d (first request of shape tag %02h), the shape was taken at cycle %0d",
+                     last_accept_tag, last_accept_offer_since, lane, slot_start, shape.shape.tag, last_accept_cycle));
+  endfunction
+
   function automatic void tally(prediction p);
     bit tie;
     if (p.offered > p.list.size())
@@ -618,6 +678,7 @@ module mrg_tb;
             owner.alive[0] = 1;
           end
           check_slot_spacing(owner, l);
+          check_waiting_entry(owner, l);
           if (owner.expect_lane >= 0 && owner.expect_lane != l)
             fail($sformatf("shape tag %02h went to lane %0d while every lane was idle; lowest enabled is %0d",
                            owner.shape.tag, l, owner.expect_lane));
@@ -898,6 +959,7 @@ module mrg_tb;
       nibble_reserved[nibble] = 1;
       shape_offer_data = data;
       shape_offering = 1;
+      shape_offer_since = cycle + 1;
     end
   endfunction
 
@@ -1817,6 +1879,19 @@ module mrg_tb;
     shapes_to_send = 0;
     wait_shapes_sent(2000);
     drain(1000);
+
+    // each lane alone, shapes back to back
+    write_rate_percent = 0;
+    for (int l = 0; l < LANES; l++) begin
+      int judged;
+      csr_write_wait(ADDR_CTRL, 32'(1 << l));
+      judged = entries_judged;
+      stream(12, 1000);
+      drain(1000);
+      note($sformatf("lane %0d alone: %0d slot starts judged for a waiting shape", l, entries_judged - judged));
+      if (entries_judged == judged)
+        fail($sformatf("bench: no slot start of lane %0d alone was judged for a waiting shape", l));
+    end
     csr_write_wait(ADDR_CTRL, 32'h0000_000F);
 
     // history clear during traffic
@@ -1897,6 +1972,13 @@ module mrg_tb;
       tag_generation[n] = 4'(n * 5);
     end
     csr_first_after_reset = -1;
+    sole_lane = -1;
+    sole_lane_since = 0;
+    last_store_traffic = 0;
+    last_accept_cycle = -1;
+    last_accept_offer_since = 0;
+    shape_offer_since = 0;
+    entries_judged = 0;
     $display("mrg_tb test=%s seed=%0d", test_name, seed);
     case (test_name)
       "workload": test_workload();
