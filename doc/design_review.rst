@@ -115,3 +115,45 @@ on registered conditions. It was reviewed in the same way as the plan.
      - low
      - None. These registers have no reset and are read only after their own transfer. The rule that every enable includes the reset exists so that reset reaches every flop that has one.
      - Four-state reset run (no control output unknown after reset)
+
+Slot end review
+---------------
+
+Run 6 placed the stage registers' load enable 198 ps short: the slot's end
+(``advance``) took 610 ps of logic, then five buffer levels to about 3,300
+registers a lane. We now build the slot's end from registered copies of its
+terms and load the stage registers on ``stage_shift``, the slot's end of a
+lane that holds a shape. An engineer outside the design reviewed the change,
+read every copied update rule against the register it copies, and ran the old
+and new lane side by side under random traffic and resets (39 M cycles, 27,539
+resets) without a difference at the outputs or in the stage registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 35 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The four-state reset run no longer compiled, since Icarus reads no concurrent assertion and rejects the implication operator even with assertions off.
+     - medium
+     - The ``stage_shift`` assertion is a plain expression, and the four-state run compiles with assertions off. The bench checks the assertions.
+     - Four-state reset run on the RTL (pass)
+   * - 2
+     - ``reset_seen`` has no way to fall, so from a random start the assertions may check before the first reset and raise a false alarm.
+     - low
+     - None. It cannot hide a mismatch, and the bench's reset acts from time 0. A comment says so.
+     - Bench (16 of 16)
+   * - 3
+     - ``list_ready`` had no reader left.
+     - low
+     - Removed.
+     - Synthesis
+   * - 4
+     - With the combinational ``tail_done`` feeding only the lane's early call for a shape, a mutant of it survived: a waiting shape entered a lane one cycle late.
+     - low
+     - A bench check that a shape waiting for a busy lane is taken before the lane's next slot starts, after slots of 24 cycles.
+     - ``test=regs`` (the mutated lane fails it)
