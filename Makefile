@@ -191,8 +191,9 @@ ci:
 # The whole sign-off of the finished block in both modes and at every corner, then the project's
 # own scripts on the final netlist and the routed database. Each step runs even after another
 # has failed, so that one run lists every miss.
+# The run's figures go to runs/signoff.csv, against which the next run's record check compares.
 signoff-run: gds views
-	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK)
+	signoff run signoff/$(BLOCK).toml --record --out build/signoff/$(BLOCK)
 
 signoff-checks: final
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(BUILD_DIR)/final/$(BLOCK).v
@@ -202,7 +203,7 @@ signoff-floorplan: final
 
 SIGNOFF_STEPS := signoff-run signoff-checks signoff-floorplan
 
-# The layout, GDS and views are built first, once; the three steps then read them side by side,
+# The layout is built first, then the GDS and both views side by side; the three steps then read them together,
 # each with its log in $(LOGS), and a step that fails does not stop the others.
 define run_steps_together
 @rm -f $(foreach step,$(1),$(LOGS)/$(step).rc); \
@@ -223,7 +224,7 @@ endef
 
 signoff:
 	@mkdir -p $(LOGS)
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory -j3 gds views
 	$(call run_steps_together,$(SIGNOFF_STEPS))
 
 # PROJECT CHECKS

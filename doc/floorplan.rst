@@ -34,28 +34,29 @@ H is rounded to a multiple of 1.08 um. Rows then start on the die's M2 track
 pattern (0.27 um) and the width aH is a whole number of 0.054 um sites. The
 rounding moves utilisation by at most 0.4 points on a die 140 um high or more.
 
-For the netlist synthesised from the current RTL (commit a7faab4, run 6), with
-the earlier RTL of runs 1 to 5 and 7 beside it:
+The RTL is frozen at commit 55a2734. Its netlist (run 10) sized the block as
+below, with the earlier RTL of runs 6 and 8 and of runs 1 to 5 and 7 beside it:
 
-============================== ================= =================
-quantity                       commit a7faab4    commit dd5c0ac
-============================== ================= =================
-standard cells                 17,592 um2        15,247 um2
-flops                          26,210            26,210
-scan increase                  1,911 um2         1,911 um2
-SRAMs                          9,129 um2         9,129 um2
-sized area                     28,631 um2        26,287 um2
-core target at 53%             54,022 um2        49,598 um2
-die                            286.74 x 191.16   275.40 x 183.60
-core                           284.58 x 189.00   273.24 x 181.44
-utilisation                    53.23%            53.02%
-lanes                          146.34 um wide    135.00 um wide
-============================== ================= =================
+============================== ================= ================= =================
+quantity                       commit 55a2734    commit a7faab4    commit dd5c0ac
+============================== ================= ================= =================
+standard cells                 17,537 um2        17,592 um2        15,247 um2
+flops                          26,225            26,210            26,210
+scan increase                  1,912 um2         1,911 um2         1,911 um2
+SRAMs                          9,129 um2         9,129 um2         9,129 um2
+sized area                     28,577 um2        28,631 um2        26,287 um2
+core target at 53%             53,920 um2        54,022 um2        49,598 um2
+die                            286.74 x 191.16   286.74 x 191.16   275.40 x 183.60
+core                           284.58 x 189.00   284.58 x 189.00   273.24 x 181.44
+utilisation                    53.13%            53.23%            53.02%
+lanes                          146.34 um wide    146.34 um wide    135.00 um wide
+============================== ================= ================= =================
 
 The load enables of the lane's stage registers (run 6) added 2,345 um2 of
-cells. Both are far more than the 7,400 um2 of cells first estimated, and the
-core grew to match. The figures are printed by every floorplan run, and the outline is
-fixed from the netlist at RTL freeze.
+cells. All three are far more than the 7,400 um2 of cells first estimated, and
+the core grew to match. The figures are printed by every floorplan run. The
+outline of the frozen netlist, 286.74 x 191.16 um, is the one to fix as a
+limit.
 
 SRAMs
 -----
