@@ -63,10 +63,12 @@ ROUTE_INPUTS = $(BUILD_DIR)/4_1_global_route.odb flow/setup.tcl flow/$(BLOCK)/se
 FINAL_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \
   flow/clock_report.tcl flow/reports.tcl $(SDC)
 
+# The temporary file carries the shell's process number, since the sign-off steps run side by side
+# and each checks every key.
 define write_key
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo "THREADS=$(THREADS)"; $(if $(2),echo "$(2)";) } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1); echo "THREADS=$(THREADS)"; $(if $(2),echo "$(2)";) } > $@.new.$$$$; \
+if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 $(BUILD_DIR)/synth.key: $(SYNTH_INPUTS) FORCE
