@@ -198,7 +198,7 @@ signoff-run: gds views
 	signoff run signoff/$(BLOCK).toml --record --out build/signoff/$(BLOCK)
 
 signoff-checks: final
-	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(BUILD_DIR)/final/$(BLOCK).v
+	$(MAKE) --no-print-directory -k checks CHECK_NETLIST=$(BUILD_DIR)/final/$(BLOCK).v
 
 signoff-floorplan: final
 	CHECK_DATABASE=$(BUILD_DIR)/final/$(BLOCK).odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log

@@ -25,7 +25,7 @@ with open("rtl/mrg.sv") as source:
     match = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", source.read())
 if not match:
     sys.exit("FAIL four_state: no LANES parameter in rtl/mrg.sv")
-views = [("rtl", design["files"], match.group(1))]
+views = [("rtl", design["files"], match.group(1), [])]
 
 if arguments.netlist:
     try:
@@ -35,14 +35,15 @@ if arguments.netlist:
         sys.exit(f"FAIL four_state: {error}")
     if not match:
         sys.exit(f"FAIL four_state: no ref_req_valid port in {arguments.netlist}")
-    views.append(("netlist", [arguments.netlist], str(int(match.group(1)) + 1)))
+    views.append(("netlist", [arguments.netlist, os.path.join(here, "reset_loops.sv")], str(int(match.group(1)) + 1),
+                  ["-s", "four_state_reset_loops"]))
 
 failed = []
-for view, files, lanes in views:
+for view, files, lanes, roots in views:
     started = time.time()
     simulation = os.path.join(arguments.out, f"{view}.vvp")
     # Icarus has no concurrent assertions; the bench checks the RTL's assertions
-    run(["iverilog", "-g2012", "-gno-assertions", "-o", simulation, "-s", "four_state_tb", f"-Pfour_state_tb.LANES={lanes}",
+    run(["iverilog", "-g2012", "-gno-assertions", "-o", simulation, "-s", "four_state_tb", *roots, f"-Pfour_state_tb.LANES={lanes}",
          os.path.join(here, "four_state_tb.sv")] + files + [models, fakeram],
         os.path.join(arguments.out, f"{view}_compile.log"))
     log = os.path.join(arguments.out, f"{view}.log")
