@@ -35,7 +35,7 @@ if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
   # The worst share of failing endpoints, in percent. The stage registers share a few load
   # enables, so repairing their worst paths mends the rest, and a full pass took hours.
   set repair_share 5
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_share
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_share -verbose
   detailed_placement
 
   # HOLD REPAIR
@@ -43,7 +43,7 @@ if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
   # is left free while hold is repaired, so those paths are buffered too.
   estimate_parasitics -placement
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
   set_case_analysis 0 [get_ports scan_en]
 }
 

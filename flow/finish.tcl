@@ -24,6 +24,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/$block_name.spef
 
+# The extracted parasitics reach the timer only through the SPEF, read for each corner. Without it
+# the reports of runs 7 and 10 timed the routed block without wires (setup +72 ps, insertion 40%
+# below the estimates).
+foreach corner {slow fast} {
+  read_spef -corner $corner $final_dir/$block_name.spef
+}
+
 # REPORTS
 report_stage
 source $flow_dir/clock_report.tcl

@@ -27,9 +27,9 @@ if {$step eq "global"} {
   # REPAIR ON ROUTED PARASITICS
   if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
     repair_design
-    repair_timing -setup -setup_margin 5 -repair_tns 10
+    repair_timing -setup -setup_margin 5 -repair_tns 10 -verbose
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 10 -allow_setup_violations
+    repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
     set_case_analysis 0 [get_ports scan_en]
   }
 
