@@ -8,18 +8,22 @@ both corners. Runs 5 and 7 are the RTL of commit dd5c0ac, runs 6 and 8 that
 of commit a7faab4. Runs 5 to 8 had no timing repair after the tree. A record of
 each run that decided something is beside this table.
 
-=== ========= ====== ========== ========== ========= ========== ===== ============ ====================
-run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC   area (um2)   record
-=== ========= ====== ========== ========== ========= ========== ===== ============ ====================
-1   synthesis 3/4/5  n/a        n/a        n/a       n/a        n/a   15,019 (3)   Run 1
-2   place     4      -161.8     -160.6     not run   0          n/a   32,009       Run 2
-3   place     3      -38.8      -17.1      not run   0          n/a   26,890       Run 2
-4   place     3      -36.3      -3.3       not run   4 (M4)     n/a   27,234       Run 4
-5   tree      3      -341.4     -218.6     -175.9    n/a        n/a   27,985       Run 5
-6   place     3      -198.2     -405.8     not run   4 (M4)     n/a   29,521       Run 6
-6   tree      3      -290.4     -1,413.1   -143.5    n/a        n/a   29,521       Run 6
-7   global    3      -386.3     -346.2     -214.1    0          n/a   27,985       Run 7
-8   global    3      -331.0     -1,796.9   -146.0    0          n/a   30,230       Run 6
-7   detail    3      not read   not read   not read  n/a        7,541 27,985       Run 7
-9   sign-off  3      not read   not read   not read  n/a        n/a   27,985       Run 9
-=== ========= ====== ========== ========== ========= ========== ===== ============ ====================
+=== ========= ====== ========== ========== ========= ========== ====== ============ ====================
+run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2)   record
+=== ========= ====== ========== ========== ========= ========== ====== ============ ====================
+1   synthesis 3/4/5  n/a        n/a        n/a       n/a        n/a    15,019 (3)   Run 1
+2   place     4      -161.8     -160.6     not run   0          n/a    32,009       Run 2
+3   place     3      -38.8      -17.1      not run   0          n/a    26,890       Run 2
+4   place     3      -36.3      -3.3       not run   4 (M4)     n/a    27,234       Run 4
+5   tree      3      -341.4     -218.6     -175.9    n/a        n/a    27,985       Run 5
+6   place     3      -198.2     -405.8     not run   4 (M4)     n/a    29,521       Run 6
+6   tree      3      -290.4     -1,413.1   -143.5    n/a        n/a    29,521       Run 6
+7   global    3      -386.3     -346.2     -214.1    0          n/a    27,985       Run 7
+8   global    3      -331.0     -1,796.9   -146.0    0          n/a    30,230       Run 6
+7   detail    3      not read   not read   not read  n/a        7,541  27,985       Run 7
+9   sign-off  3      not read   not read   not read  n/a        n/a    27,985       Run 9
+10  place     3      -60.5      -12.8      not run   2 (M6)     n/a    29,495       Run 10
+10  tree      3      -196.3     -230.1     -158.5    n/a        n/a    30,192       Run 10
+10  global    3      -247.1     -374.3     -161.7    0          n/a    30,192       Run 10
+10  detail    3      -286.5     -314.9     -128.3    n/a        43,036 30,192       Run 10
+=== ========= ====== ========== ========== ========= ========== ====== ============ ====================

@@ -9,45 +9,44 @@ reorders the list by that cost, scores the first six by a prediction SAD
 plus rate, and returns the best four. It is hardened as one flat ASAP7
 block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 
-**The block is not signed off.** The RTL, bench, constraints and the flow
-from synthesis to GDS are in place. The first layout taken through the
-clock tree and routing (runs 5 and 7, RTL of commit dd5c0ac, no timing
-repair) misses setup by 386 ps after global routing, and its detailed
-route was ended after two passes with 7,541 violations left so that it
-could be finished and streamed. A whole sign-off run on it was cut off by
-the end of the session (run 9): the bench passes on the final netlist,
-equivalence, crossings, placement and grid pass, and LVS finds 241 shorts.
-Every miss stands in `signoff/pending` with its figure.
+**The block is not signed off.** The RTL is frozen at commit 55a2734. Its
+first layout (run 10, no timing repair after the clock tree, one pass of the
+detailed router) went through `make signoff`. The function, logic and
+floorplan checks of its whole sign-off run pass; setup
+misses by 286 ps and hold by 128 ps on the extracted layout, the router left
+43,036 violations, so DRC fails and LVS finds 1,896 shorts. Every miss stands
+in `signoff/pending` with its figure, and the whole run is recorded in
+`runs/signoff.csv` and `runs/r10-frozen-rtl.rst`.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
-The picture is the routed layout of run 7 without the supply mesh: the
+The picture is the routed layout of run 10 without the supply mesh: the
 source and motion banks along the north edge in the west half, with their
 pins facing east, the collocated bank below them, and the three lanes to the
-east beside their reference-channel pins. The placement density of run 4 is
+east beside their reference-channel pins. The placement density of run 10 is
 in `runs/mrg_place.png`.
 
 ## Targets and measured results
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | WNS -386.3 ps, TNS -346.2 ns after global routing, propagated clocks, no repair; the lane stage gate enables and the SRAM paths fail | run 7, RTL dd5c0ac |
-| hold | at SS and FF | -214.1 ps after global routing (SRAM write data), no repair | run 7 |
-| clock tree | one gate per lane, SRAMs on the register tree | insertion 349 to 546 ps at SS, late skew 196 ps; 393 of 1,344 port flops more than 30 ps from the mean arrival | run 6, RTL a7faab4 |
-| lane cycles per shape | at most 24 | 23.89 | bench `test=workload`, commit a7faab4 |
-| first result beat after last prediction beat | at most 8 cycles | at most 7 (4 + lanes), asserted in every bench run | bench, commit a7faab4 |
-| coverage | 90% of lines and branches | lines 100%, branches 99.7% | `signoff run --only coverage`, commit a7faab4 |
-| mutants | sign-off's bars | 90% and 95% caught, pass; the four survivors are equivalent (below) | `signoff run --only mutants`, commit a7faab4 |
-| cells | about 47,000 | 133,935 at synthesis with 3 lanes (lock allows 141,000) | run 6, commit a7faab4 |
-| outline | 3:2 rectangle, 53% | 286.74 x 191.16 um, 53.23% at floorplan | run 6, commit a7faab4 |
-| SLVT share | at most 35% of cells | 6.57% | own check on the run 7 netlist |
-| flops behind clock gates | at least 90% | 99.81% | own check on the run 7 netlist |
-| idle power | at most 15% of full load | 6.0% (with the clock tree, pin loads only) | own check on the run 7 netlist |
-| one lane busy | at most 45% of full load | 16.6% (same) | own check on the run 7 netlist |
-| scan | 16 chains, every flop | 16 of 16 chains, 26,210 flops shifted through | own check on the run 7 netlist |
-| four-state reset | no control output unknown | pass on RTL and netlist | own check on the run 7 netlist |
-| static IR drop | 3% per rail | not measured: no whole sign-off run yet | |
-| routing, DRC, LVS | clean | 7,541 router violations left after two passes; LVS 241 shorts; DRC not reported | runs 7 and 9 |
+| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | WNS -286.5 ps, TNS -314.9 ns, 5,159 of 53,510 endpoints, no timing repair; worst are the list builder's history store and entry gate enables | sign-off, run 10 |
+| hold | at SS and FF | -128.3 ps at SS, -109.1 ps at FF (collocated SRAM write data), no repair | sign-off, run 10 |
+| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | insertion 302 to 489 ps at SS, late skew 187 ps; 263 of 1,344 port flops more than 30 ps from the mean, worst 76.6 ps | extracted run 10, own clock report |
+| lane cycles per shape | at most 24 | 23.89 | bench `test=workload`, commit 55a2734 |
+| first result beat after last prediction beat | at most 8 cycles | at most 7 (4 + lanes), asserted in every bench run | bench, commit 55a2734 |
+| coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off, run 10 |
+| mutants | sign-off's bars | 93.3% and 95% caught; the three survivors are equivalent (below) | sign-off, run 10 |
+| cells | about 47,000 | 132,345 at synthesis with 3 lanes (lock allows 141,000) | run 10, commit 55a2734 |
+| outline | 3:2 rectangle, 53% | 286.74 x 191.16 um, 53.13% at floorplan | run 10, commit 55a2734 |
+| SLVT share | at most 35% of cells | 6.44% | own check, run 10 final netlist |
+| flops behind clock gates | at least 90% | 99.35% | own check, run 10 final netlist |
+| idle power | at most 15% of full load | 8.9% (full load 32.224 mW of standard cells, with the extracted parasitics) | own check, run 10 final netlist |
+| one lane busy | at most 45% of full load | 17.2% (same) | own check, run 10 final netlist |
+| scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through | own check, run 10 final netlist |
+| four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 10 final netlist |
+| static IR drop | 3% per rail | not yet reported by the whole run of run 10 | sign-off, run 10 |
+| routing, DRC, LVS | clean | 43,036 router violations after one pass; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts | run 10 |
 
 The lock sets `cells` to 94,000, twice the planned 47,000, so the sign-off
 size bar is 141,000; the requirement's figure of about 47,000 is not met
@@ -55,10 +54,14 @@ size bar is 141,000; the requirement's figure of about 47,000 is not met
 specification allows three to five lanes and three came nearest the planned
 size.
 
-The RTL is not frozen. Run 6 shows that the lane's stage registers need
-their advance a cycle earlier: the advance logic is 610 ps deep and its load
-enable reaches 3,310 registers a lane, which timing repair did not mend in
-the time it was given.
+The RTL is frozen at commit 55a2734 (run 10). Its netlist has 17,537 um2 of
+standard cells, 19,448 um2 with the scan flops (26,225 flops), and 9,129 um2
+of SRAMs; at 53% utilisation that gives a die of 286.74 x 191.16 um, 3:2
+wide. From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The last change before the freeze built
+the lane's slot end from registered copies of its terms, which took the
+stage registers' load enable off the worst paths (placed WNS from -198.2 to
+-60.5 ps, runs 6 and 10).
 
 ## Repository
 
@@ -93,11 +96,17 @@ SIGNOFF PASS counts as signed off.
     make ci             # the test command: what CI runs
 
 Each stage runs again only when the content of its inputs changes. `make
-signoff` rebuilds whatever is missing from synthesis on, so from a clean
-checkout it takes several hours: detailed routing alone took 84 minutes a
-pass on 8 threads (run 7). `SKIP_REPAIR=1` takes the tree to routing without
-timing repair, and `ROUTE_ITERATIONS` ends the detailed router early; both
-were used for the first layout and are not for sign-off.
+signoff` rebuilds whatever is missing from synthesis on, then streams the GDS
+and writes both timing views side by side, and then runs the whole sign-off
+run, the own checks on the final netlist and the floorplan check on the
+routed database together, each with its log in `build/mrg/logs`. From a
+clean checkout it takes several hours. Run 10 took 2 h 18 min from synthesis
+to the final database on 12 threads (global placement 35 min, the router's
+one pass 55 min) before the sign-off steps, whose whole sign-off run
+takes over an hour and a half. `SKIP_REPAIR=1`
+takes the tree to routing without timing repair, and `ROUTE_ITERATIONS`
+ends the detailed router early; both were used for run 10 and are not for
+sign-off.
 
 `make ci` runs `signoff run signoff/mrg.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement (which fails on an
@@ -108,36 +117,49 @@ it global placement.
 
 ## Verification
 
-The bench passes 16 of 16 items with 23.89 cycles per shape per lane.
-Four mutants survive, and each was shown to change nothing at the ports:
+The bench passes 16 of 16 items with 23.89 cycles per shape per lane, and
+the RTL asserts in every run that each registered term of a lane's slot end
+equals the term it copies. Three mutants survive, and each was shown to
+change nothing at the ports:
 
 - bit 99 of a decided-motion word as written to a bank, which no read path
   passes on (the lanes take bits 84:0);
 - a reset bit of the collocated bank's arbitration order, which matters only
   when two lanes ask in the same cycle, and lanes start at least two cycles
   apart;
-- the reset value of a lane's slot debt, which the first shape to enter the
-  idle lane clears before it is read;
 - a clock gate enable term of the motion banks, forced on, after which the
   registers behind the gate load the values they already hold.
 
 For each, a copy of the RTL with the mutation gave port traces equal to the
-unmutated design's in all twelve runs.
+unmutated design's in all twelve runs (commit a7faab4; the RTL of those
+three places has not changed since). A fourth survivor of the frozen RTL, a
+bit of the lane's early call for a shape, is now caught by a check in
+`test=regs` that a shape waiting for a busy lane enters at the start of the
+lane's next slot.
+
+The four-state reset run on the final netlist first failed: synthesis merged
+the reset of each lane's shape parity flop into a multiplexer on the flop's
+own output, which Icarus keeps unknown through reset although either value
+is cleared. The netlist run now sets those three flops to 1 in mid-reset and
+fails unless reset clears them.
 
 ## Open
 
-- Timing: the gate enable and SRAM paths of run 7, the load-enable fanout of
-  run 6, and hold (no repair has run on a routed database yet).
-- Detailed routing does not converge in a useful time: 43,271 violations
-  after the first pass and 7,541 after the second, most on M2 and M3.
-  Global routing now leaves more of M2 and M3 free (run 8, no overflow),
-  which has not been routed in detail yet.
-- No whole `signoff run` has finished (run 9 was cut off), and `make
-  signoff` has not run end to end. The ECO stage (`make eco`) has not run.
-- The port flops spread up to 179 ps from the mean clock arrival on the
-  extracted run 7 layout (83 ps placed with the run 6 tree), against 30 ps,
-  and the late skew is 291 ps.
+- Timing: no repair has run on a layout yet. After the tree of run 10 the
+  worst setup paths are clock gate enables whose gates sit near the root
+  (the list builder's entry gates, the lane and source bank gates), and a
+  repair probe on that tree stopped improving at -96.6 ps on them; they need
+  useful skew or earlier enables. Hold fails on the SRAM write data, since
+  the SRAMs' clock pins hang at leaf level, up to 185 um from their leaf
+  driver (run 10).
+- Detailed routing: one pass leaves about 43,000 violations (runs 7 and 10),
+  most on M2 at pin access; the second pass of run 7 left 7,541. No layout
+  has been routed clean, so DRC and LVS fail.
+- Slew: 237 pins over the limit at SS on run 10, on a layout without repair.
+- Port flops: 263 of 1,344 lie more than 30 ps from the mean clock arrival
+  (worst 76.6 ps), most of them the lanes' response sample and request data
+  registers.
 - The cell count is 2.8 times the planned 47,000, because each lane carries
   the full motion of its merge lists through three stages, and the stage
-  registers now have load enables.
-- The RTL is not frozen (see above).
+  registers have load enables.
+- The ECO stage (`make eco`) has not run.
