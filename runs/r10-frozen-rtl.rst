@@ -172,3 +172,43 @@ and fails unless they read 0 once the check starts. It then passed on this
 netlist, and failed on a copy whose lane 0 flop was fed a constant 1. The
 make step ran before that change, so its record stands as a fail, and the
 power and gating checks, which make then skipped, ran on their own.
+
+Repair at the tree
+------------------
+
+The tree stage with its repair (``SKIP_REPAIR=0``, 8 threads) ran on a copy
+of run 10's placement beside the sign-off run. The tree came out exactly as
+in the run on 12 threads (WNS -201.5 ps, hold -156.3 ps before repair).
+Setup repair of the worst 5% of the 5,511 failing endpoints took WNS from
+-201.5 to -71.8 ps and TNS from -240.4 to -44.4 ns (1,204 cells resized, 35
+buffers, 11 clones), stopping on the source banks' gate enable. Hold repair
+then found 22,742 endpoints (scan shift paths included, with ``scan_en``
+free). It was stopped after 9,260 iterations and 13,806 buffers (+3.3% area),
+with TNS from -239.3 to -83.3 ns but the worst endpoint unmoved, the
+collocated SRAM's write data at -133.6 ps. That SRAM's clock pin hangs 185 um from its
+leaf driver, so its clock arrives late; clocking the SRAMs earlier, not
+buffering their data, is the fix to try next.
+
+Whole sign-off run
+------------------
+
+The whole run (``signoff run signoff/mrg.toml --record``) started at the
+second ``make signoff``. After 75 minutes these checks had reported::
+
+    PASS  lock, size, design, structure, bench, coverage, equiv, mutants,
+          placement, gatesim, grid, crossings
+    N/A   rebuilt, frozen, antenna (the kit has no antenna rules)
+    FAIL  rtl, macros, parasitics, corners: each passed all its own items and
+          failed only because its pending row had nothing left to excuse
+    OPEN  lvs          1,896 shorts (the router's single pass)
+    OPEN  drc          21 of 24 items fail on the sampled windows
+                       (116 of 580), M4 spacing and bends the most
+    OPEN  electrical   237 pins over the slew limit at SS, worst 0.69 ns
+    OPEN  slack        setup -286.46 ps at SS, 5,159 of 53,510 endpoints,
+                       314.9 ns; hold -128.28 ps at SS, -116.21 at TT,
+                       -109.14 at FF (collocated SRAM write data)
+
+The rows of rtl, macros, parasitics and corners are removed from the
+pending list. The constraint audit of the routed block runs one mode at a
+time on one thread and took an hour for the shift mode alone, so the run
+was still going when this record was written.
