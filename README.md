@@ -11,12 +11,12 @@ block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 
 **The block is not signed off.** The RTL is frozen at commit 55a2734. Its
 first layout (run 10, no timing repair after the clock tree, one pass of the
-detailed router) went through `make signoff`. The function, logic and
-floorplan checks of its whole sign-off run pass; setup
-misses by 286 ps and hold by 128 ps on the extracted layout, the router left
-43,036 violations, so DRC fails and LVS finds 1,896 shorts. Every miss stands
-in `signoff/pending` with its figure, and the whole run is recorded in
-`runs/signoff.csv` and `runs/r10-frozen-rtl.rst`.
+detailed router) went through `make signoff`. The function, logic,
+equivalence, crossing and floorplan checks of its whole sign-off run pass;
+setup misses by 286 ps and hold by 128 ps on the extracted layout, 237 pins
+exceed the slew limit, and the router left 43,036 violations, so DRC fails
+and LVS finds 1,896 shorts. Every miss stands in `signoff/pending` with its
+figure, and the run is recorded in `runs/r10-frozen-rtl.rst`.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
