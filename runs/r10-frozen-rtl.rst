@@ -212,3 +212,11 @@ The rows of rtl, macros, parasitics and corners are removed from the
 pending list. The constraint audit of the routed block runs one mode at a
 time on one thread and took an hour for the shift mode alone, so the run
 was still going when this record was written.
+
+Two probes at the tree moved each SRAM's clock buffer higher in the tree or
+beside the driver of its source net (BUFx12f) to shorten the SRAM's clock
+arrival. Neither helped: the worst hold slack at the SRAM write data came
+out at -317.2 ps (one level higher, buffer beside the SRAM), and at -232.8
+and -228.5 ps (buffer beside the source driver, at leaf level and one level
+higher), against -156.3 ps as built. The flow keeps the buffer beside the
+SRAM at leaf level.
