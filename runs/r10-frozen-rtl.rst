@@ -192,26 +192,35 @@ buffering their data, is the fix to try next.
 Whole sign-off run
 ------------------
 
-The whole run (``signoff run signoff/mrg.toml --record``) started at the
-second ``make signoff``. After 75 minutes these checks had reported::
+The whole run (``signoff run signoff/mrg.toml --record``) of the second
+``make signoff`` took 3 h 41 min, most of it the constraint audit of the
+routed block, which runs one mode at a time on one thread (an hour a mode),
+and the routing check's tiles. Its verdict::
 
-    PASS  lock, size, design, structure, bench, coverage, equiv, mutants,
-          placement, gatesim, grid, crossings
-    N/A   rebuilt, frozen, antenna (the kit has no antenna rules)
-    FAIL  rtl, macros, parasitics, corners: each passed all its own items and
-          failed only because its pending row had nothing left to excuse
-    OPEN  lvs          1,896 shorts (the router's single pass)
-    OPEN  drc          21 of 24 items fail on the sampled windows
-                       (116 of 580), M4 spacing and bends the most
-    OPEN  electrical   237 pins over the slew limit at SS, worst 0.69 ns
-    OPEN  slack        setup -286.46 ps at SS, 5,159 of 53,510 endpoints,
-                       314.9 ns; hold -128.28 ps at SS, -116.21 at TT,
-                       -109.14 at FF (collocated SRAM write data)
+    SIGNOFF FAIL mrg (not signed off): 13 passed; failed: rtl, macros, power,
+    ir, corners, parasitics, sdc, constrained, exceptions, record; open:
+    routing, drc, lvs, slack, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, levels, faults
 
-The rows of rtl, macros, parasitics and corners are removed from the
-pending list. The constraint audit of the routed block runs one mode at a
-time on one thread and took an hour for the shift mode alone, so the run
-was still going when this record was written.
+Every failed check passed all its own items and failed only because its
+pending row had nothing left to excuse; those rows are removed. The open
+checks, each with its row in the pending list::
+
+    routing      4,489 shorts, 39 failing rule items (M2 end-of-line keep-out
+                 12,939 the most), no open net
+    drc          21 of 24 items fail on the sampled windows (116 of 580)
+    lvs          1,896 shorts
+    slack        setup -286.46 ps at SS, 5,159 of 53,510 endpoints, 314.9 ns;
+                 hold -128.28 ps at SS, -116.21 at TT, -109.14 at FF
+    clocks       6 of 1,354 port registers beyond 47.15 ps of port skew at SS
+                 (colloc.ready_q, 75.2 ps); 31 clock pins over 60 ps of slew
+                 at TT (185 ps at colloc.ready_q)
+    electrical   237 pins over the slew limit at SS, worst 0.69 ns
+
+Among the passes: static drop 0.53% on VDD and 0.62% on VSS (at most 3%),
+power 52.86 mW at TT on the workload with every pin annotated, the bench on
+the final netlist, and the final netlist proved equal to the synthesized one.
+The run wrote 16 figures to ``runs/signoff.csv``.
 
 Two probes at the tree moved each SRAM's clock buffer higher in the tree or
 beside the driver of its source net (BUFx12f) to shorten the SRAM's clock

@@ -26,4 +26,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 10  tree      3      -196.3     -230.1     -158.5    n/a        n/a    30,192       Run 10
 10  global    3      -247.1     -374.3     -161.7    0          n/a    30,192       Run 10
 10  detail    3      -286.5     -314.9     -128.3    n/a        43,036 30,192       Run 10
+10  sign-off  3      -286.5     -314.9     -128.3    n/a        43,036 30,192       Run 10
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

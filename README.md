@@ -11,12 +11,16 @@ block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 
 **The block is not signed off.** The RTL is frozen at commit 55a2734. Its
 first layout (run 10, no timing repair after the clock tree, one pass of the
-detailed router) went through `make signoff`. The function, logic,
-equivalence, crossing and floorplan checks of its whole sign-off run pass;
-setup misses by 286 ps and hold by 128 ps on the extracted layout, 237 pins
-exceed the slew limit, and the router left 43,036 violations, so DRC fails
-and LVS finds 1,896 shorts. Every miss stands in `signoff/pending` with its
-figure, and the run is recorded in `runs/r10-frozen-rtl.rst`.
+detailed router) went through `make signoff`, whose whole sign-off run ended
+SIGNOFF FAIL. The function, logic, equivalence, crossing, grid, drop, power
+and floorplan checks pass; setup misses by 286 ps and hold by 128 ps on the
+extracted layout, 237 pins exceed the slew limit, six port registers exceed
+the port skew bar, and the router left 43,036 violations, so routing and
+DRC fail and LVS finds 1,896 shorts. The checks that failed outright did so
+only on pending rows that had nothing left to excuse, which are removed.
+Every open item stands in `signoff/pending` with its figure, the run's
+figures are in `runs/signoff.csv`, and its record is
+`runs/r10-frozen-rtl.rst`.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
@@ -32,7 +36,7 @@ in `runs/mrg_place.png`.
 |---|---|---|---|
 | core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | WNS -286.5 ps, TNS -314.9 ns, 5,159 of 53,510 endpoints, no timing repair; worst are the list builder's history store and entry gate enables | sign-off, run 10 |
 | hold | at SS and FF | -128.3 ps at SS, -109.1 ps at FF (collocated SRAM write data), no repair | sign-off, run 10 |
-| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | insertion 302 to 489 ps at SS, late skew 187 ps; 263 of 1,344 port flops more than 30 ps from the mean, worst 76.6 ps | extracted run 10, own clock report |
+| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | insertion 302 to 489 ps at SS, late skew 187 ps; 263 of 1,344 port flops more than 30 ps from the mean, worst 76.6 ps; sign-off: 6 of 1,354 port registers beyond its 47.15 ps bar | extracted run 10, own clock report; sign-off |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload`, commit 55a2734 |
 | first result beat after last prediction beat | at most 8 cycles | at most 7 (4 + lanes), asserted in every bench run | bench, commit 55a2734 |
 | coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off, run 10 |
@@ -45,8 +49,8 @@ in `runs/mrg_place.png`.
 | one lane busy | at most 45% of full load | 17.2% (same) | own check, run 10 final netlist |
 | scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through | own check, run 10 final netlist |
 | four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 10 final netlist |
-| static IR drop | 3% per rail | not yet reported by the whole run of run 10 | sign-off, run 10 |
-| routing, DRC, LVS | clean | 43,036 router violations after one pass; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts | run 10 |
+| static IR drop | 3% per rail | 0.53% on VDD, 0.62% on VSS | sign-off, run 10 |
+| routing, DRC, LVS | clean | 43,036 router violations after one pass; sign-off's routing check 4,489 shorts, no open net; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts | run 10 |
 
 The lock sets `cells` to 94,000, twice the planned 47,000, so the sign-off
 size bar is 141,000; the requirement's figure of about 47,000 is not met
@@ -103,7 +107,8 @@ routed database together, each with its log in `build/mrg/logs`. From a
 clean checkout it takes several hours. Run 10 took 2 h 18 min from synthesis
 to the final database on 12 threads (global placement 35 min, the router's
 one pass 55 min) before the sign-off steps, whose whole sign-off run
-takes over an hour and a half. `SKIP_REPAIR=1`
+took 3 h 41 min, most of it the constraint audit (an hour a mode on one
+thread) and the routing check. `SKIP_REPAIR=1`
 takes the tree to routing without timing repair, and `ROUTE_ITERATIONS`
 ends the detailed router early; both were used for run 10 and are not for
 sign-off.
@@ -158,7 +163,8 @@ fails unless reset clears them.
 - Slew: 237 pins over the limit at SS on run 10, on a layout without repair.
 - Port flops: 263 of 1,344 lie more than 30 ps from the mean clock arrival
   (worst 76.6 ps), most of them the lanes' response sample and request data
-  registers.
+  registers; six exceed sign-off's 47.15 ps bar, and the clock pin of the
+  collocated loader's ready flop sees 185 ps of slew at TT.
 - The cell count is 2.8 times the planned 47,000, because each lane carries
   the full motion of its merge lists through three stages, and the stage
   registers have load enables.
