@@ -28,9 +28,8 @@ source $flow_dir/clock_report.tcl
 # SKIP_REPAIR = 1 takes the tree to routing as built, for a first measured pass.
 if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
   # SETUP REPAIR
-  # Margins in ps over the estimated parasitics, which sign-off's extraction replaces
+  # Margin in ps over the estimated parasitics, which sign-off's extraction replaces
   set setup_margin 10
-  set hold_margin 15
 
   # The worst share of failing endpoints, in percent. The stage registers share a few load
   # enables, so repairing their worst paths mends the rest, and a full pass took hours.
@@ -38,13 +37,9 @@ if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_share -verbose
   detailed_placement
 
-  # HOLD REPAIR
-  # Scan shift paths have hold checks that the functional mode hides behind scan_en = 0. The enable
-  # is left free while hold is repaired, so those paths are buffered too.
-  estimate_parasitics -placement
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
-  set_case_analysis 0 [get_ports scan_en]
+  # Hold is repaired once, in the ECO stage on the extracted parasitics: a pass here over the
+  # 22,742 endpoints below a 15 ps margin was stopped unfinished after 45 minutes on run 10's
+  # tree, and routing changes the wires that it balanced.
 }
 
 detailed_placement

@@ -25,12 +25,13 @@ if {$step eq "global"} {
   report_worst_slack -min -digits 1
 
   # REPAIR ON ROUTED PARASITICS
+  # Slew and capacitance only. Timing repair on the global router's parasitics updates them
+  # through the router after each change: on run 11, setup repair of the worst 5% took 80
+  # minutes (-107.2 to -62.5 ps), and hold repair then went at about one endpoint a second
+  # over some 15,000. The tree stage repairs setup on placement parasitics, and the ECO stage
+  # repairs hold and setup on the extracted ones.
   if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
     repair_design
-    repair_timing -setup -setup_margin 5 -repair_tns 10 -verbose
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
-    set_case_analysis 0 [get_ports scan_en]
   }
 
   global_route -start_incremental

@@ -28,6 +28,79 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 
+# REGISTERS FAR FROM THEIR LEAF
+# A gated net with few, scattered registers can leave some of them far from their leaf buffer:
+# on run 10, 93 registers stood more than 45 um from it, up to 130 um, and a port register's
+# clock pin reached 185 ps of slew. Each group of such registers gets a buffer of its own at the
+# group's centre, driven from the leaf buffer's input net, so that the group sees the leaf's
+# level and the long wire carries a buffer input instead of the registers' clock pins. A leaf
+# driven by the clock gate itself is left as built, since the gate's input net is ungated.
+set far_limit 45.0
+set group_diameter 20.0
+set far_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set far_groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [regexp {^(BUFx|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $far_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  # Greedy groups: the first remaining register and every other one within the diameter of it
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {[ord::dbu_to_microns [expr {abs($x - $first_x) + abs($y - $first_y)}]] <= $group_diameter} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    lappend far_groups [list [[[$driver getInst] findITerm A] getNet] $group]
+  }
+}
+set far_count 0
+foreach entry $far_groups {
+  lassign $entry source_net group
+  set sum_x 0
+  set sum_y 0
+  foreach member $group {
+    lassign $member iterm x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block $far_buffer clkbuf_far_$far_count]
+  set net [odb::dbNet_create $block clknet_far_$far_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  foreach member $group {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  incr far_count
+}
+puts "[llength $far_groups] groups of registers far from their leaf buffer, each on a buffer of its own"
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM is clocked at the level of the leaf, below its own gate, whose driver is nearest
 # its clock pin.
@@ -62,7 +135,9 @@ proc leaf_nets {net} {
 # A buffer beside the SRAM's clock pin takes the place of the leaf buffer, driven from the
 # leaf's own input net, so that the SRAM sees the leaf's level and the long wire from the tree
 # to the pin carries a buffer input rather than the SRAM's clock pin.
-set macro_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# The SRAM's clock pin loads 25 fF: a BUFx4 took 115 ps to drive it on run 10, a BUFx12f about a
+# third of that.
+set macro_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach entry $macro_clocks {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
