@@ -28,6 +28,7 @@ floorplan: $(BUILD_DIR)/1_floorplan.odb
 place: $(BUILD_DIR)/2_place.odb
 cts: $(BUILD_DIR)/3_cts.odb
 route: $(BUILD_DIR)/4_route.odb
+eco: $(BUILD_DIR)/4_2_eco.odb
 final: $(BUILD_DIR)/final/$(BLOCK).odb
 gds: $(BUILD_DIR)/final/$(BLOCK).gds
 views: $(BUILD_DIR)/views/$(BLOCK)_ss.lib $(BUILD_DIR)/views/$(BLOCK)_ff.lib
@@ -60,7 +61,9 @@ CTS_INPUTS = $(BUILD_DIR)/2_place.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flo
   flow/$(BLOCK)/clock.tcl flow/clock_report.tcl flow/reports.tcl $(SDC)
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/3_cts.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl flow/reports.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD_DIR)/4_1_global_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl
-FINAL_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \
+ECO_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl \
+  flow/reports.tcl $(SDC)
+FINAL_INPUTS = $(BUILD_DIR)/4_2_eco.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \
   flow/clock_report.tcl flow/reports.tcl $(SDC)
 
 # The temporary file carries the shell's process number, since the sign-off steps run side by side
@@ -91,6 +94,9 @@ $(BUILD_DIR)/4_1_global_route.key: $(GLOBAL_ROUTE_INPUTS) FORCE
 
 $(BUILD_DIR)/4_route.key: $(ROUTE_INPUTS) FORCE
 	$(call write_key,$(ROUTE_INPUTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+
+$(BUILD_DIR)/4_2_eco.key: $(ECO_INPUTS) FORCE
+	$(call write_key,$(ECO_INPUTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
 $(BUILD_DIR)/final.key: $(FINAL_INPUTS) FORCE
 	$(call write_key,$(FINAL_INPUTS))
@@ -124,6 +130,11 @@ $(BUILD_DIR)/4_route.odb: $(BUILD_DIR)/4_route.key
 	@mkdir -p $(LOGS)
 	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/4_route.log
 
+# Timing repair on the routed block with its extracted parasitics
+$(BUILD_DIR)/4_2_eco.odb: $(BUILD_DIR)/4_2_eco.key
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/4_2_eco.log
+
 $(BUILD_DIR)/final/$(BLOCK).odb: $(BUILD_DIR)/final.key
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/5_final.log
@@ -145,14 +156,6 @@ $(BUILD_DIR)/final/$(BLOCK).gds: $(BUILD_DIR)/final/$(BLOCK).odb $(BUILD_DIR)/fi
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(BUILD_DIR)/final/$(BLOCK).def \
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/final/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/5_gds.log
-
-# ECO
-# Repair on the routed block; the result goes to its own folder and is not signed off yet.
-eco: $(BUILD_DIR)/eco/$(BLOCK).odb
-
-$(BUILD_DIR)/eco/$(BLOCK).odb: $(BUILD_DIR)/final/$(BLOCK).odb flow/eco.tcl flow/$(BLOCK)/eco.tcl
-	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
 
 # HAND-OFF VIEWS
 # The timing views take the functional constraints without the input driving cell, which the

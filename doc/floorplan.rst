@@ -169,6 +169,46 @@ placement stage then reports setup slack with the functional constraints (the
 slow corner sets it), estimates congestion by global routing, and draws the
 placement to ``runs/mrg_place.png``.
 
+Clock tree
+----------
+
+The tree stage (``flow/cts.tcl`` with ``flow/mrg/clock.tcl``) builds one tree for
+``clk`` and one for ``csr_clk`` from the gates that the RTL places (the
+specification, clocks, gating and test):
+
+- The seven SRAMs' clock pins are taken off their nets before the tree builder
+  runs, which would otherwise put them on a macro tree of their own, clocked
+  well ahead of the registers around them.
+- The builder uses ``BUFx4``, ``BUFx8`` and ``BUFx12f`` (root ``BUFx12f``), at
+  most 16 sinks a leaf within 30 um, with clock wires estimated on M5.
+- A register more than 45 um from its leaf buffer gets a ``BUFx4`` of its own
+  beside it (one for each group within 20 um), driven from the leaf buffer's
+  input net, so that it sees the leaf's level: a sparse gated net left 93
+  registers that far on run 10, up to 130 um, and 185 ps of slew at a port
+  register's clock pin.
+- Each SRAM's clock pin is then driven by a ``BUFx12f`` beside it, from the
+  input net of the leaf buffer of its own gated net that is nearest the pin.
+  The pin loads 25 fF, which a ``BUFx4`` took 115 ps to drive on run 10.
+- The constraints are read again with propagated clocks, so that the port
+  budgets count from the built tree's mean arrival, and the worst 5% of the
+  failing setup endpoints are repaired. Hold is left to the ECO stage.
+- Global routing repairs slew and capacitance only: timing repair on the
+  global router's parasitics took 80 minutes for setup on run 11 and went at
+  about one endpoint a second for hold.
+
+The ECO stage (``flow/eco.tcl`` with ``flow/mrg/eco.tcl``) works on the routed
+block with its extracted parasitics, read for both corners, and routes again
+only the nets of the cells that it adds or resizes:
+
+- A clock gate whose enable misses setup is clocked later through ``BUFx2``
+  cells on its clock pin, by the smallest of the enable's miss, the setup slack
+  of the paths out of its branch and the hold slack at its branch's data and
+  SRAM inputs, each less 15 ps.
+- A port register more than 25 ps from the mean arrival moves towards it: a late
+  one onto the net above its leaf buffer, an early one behind ``BUFx2`` cells.
+- Hold (5 ps margin, with ``scan_en`` free so that shift paths are buffered
+  too, and with the kit's hold cells allowed) and then setup are repaired.
+
 Checks
 ------
 

@@ -1,18 +1,25 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/reports.tcl
 
-# Timing repair on the routed block with its extracted parasitics, as a stage of its own. Only
-# the cells that the edits add or resize move, and only their nets are routed again.
-load_database $build_dir/final/$block_name.odb
+# Timing repair on the routed block with its extracted parasitics, as a stage between detailed
+# routing and finishing. Only the cells that the edits add or resize move, and only the nets on
+# them are routed again.
+load_database $build_dir/4_route.odb
 set ::clock_tree_built 1
 read_constraints
-read_spef -corner slow $build_dir/final/$block_name.spef
-read_spef -corner fast $build_dir/final/$block_name.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+
+# PARASITICS
+# The same extraction as the finishing stage's, read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/4_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/4_route.spef
+}
+report_stage
 
 # EDITS
 set block [ord::get_db_block]
-remove_fillers
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -36,26 +43,31 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 puts "[llength $changed] cells added or resized"
 
 # The wires of every net on a changed cell are routed again
+set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
 }
+puts "$rerouted nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 
-# FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
+# DETAILED ROUTE
+# The router also works on the violations that the routing stage left; ROUTE_ITERATIONS ends it
+# as in that stage.
+set iterations {}
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  set iterations [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+}
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -save_guide_updates {*}$iterations -verbose 1
 check_supplies
 
-set eco_dir $build_dir/eco
-file mkdir $eco_dir
-write_db $eco_dir/$block_name.odb
-write_def $eco_dir/$block_name.def
+write_db $build_dir/4_2_eco.odb

@@ -1,9 +1,190 @@
+# USEFUL SKEW AT CLOCK GATES
+# A gate's enable is captured at the gate's clock pin, which the tree builder puts ahead of the
+# registers by the depth of the gated branch. On run 11's tree, the source and collocated bank
+# gates, the result gate and the lanes' template and prediction gates missed setup at their
+# enables by 25 to 180 ps, while every path out of their registers and SRAMs had 40 to 300 ps
+# to spare. Buffers on such a gate's clock pin move its whole branch later, which costs the
+# same time in hold at the inputs of its registers and SRAMs. The move is the smallest of the
+# enable's miss, the launch slack of the branch and the hold slack at the branch's data and SRAM
+# inputs, each less a margin. Scan inputs are left out of the hold bound, since their buffers
+# cost no functional path. A first version without the hold bound moved the collocated bank
+# gate 134 ps later on run 10's routed block and took the SRAM's hold from -128 to -259 ps.
+set skew_margin 15
+set skew_buffer BUFx2_ASAP7_75t_L
+set skew_limit 8
+
+# Registers and SRAMs under a gated net, through buffers and nested gates
+proc gated_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUFx|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+# The worst slack of one kind at the sinks' pins of one direction, scan and clock pins left out:
+# setup at the outputs is the slack of the paths that start in the branch, hold at the inputs
+# that of the paths that end in it.
+proc worst_sink_slack {sinks direction property} {
+  set worst ""
+  foreach inst $sinks {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==$direction"] {
+      if {[get_property $pin lib_pin_name] in {CLK clk SI SE}} {
+        continue
+      }
+      set slack [get_property $pin $property]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+set skewed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set enable [get_pins -of_objects [get_cells $name] -filter "lib_pin_name==ENA"]
+  set clock [get_pins -of_objects [get_cells $name] -filter "lib_pin_name==CLK"]
+  set enable_slack [get_property $enable slack_max]
+  if {$enable_slack eq "" || $enable_slack >= 0} {
+    continue
+  }
+  set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+  set launch_slack [worst_sink_slack $sinks output slack_max]
+  if {$launch_slack eq ""} {
+    continue
+  }
+  set hold_slack [worst_sink_slack $sinks input slack_min]
+  if {$hold_slack eq ""} {
+    set hold_slack $launch_slack
+  }
+  set wanted [expr {min(-$enable_slack + $skew_margin, $launch_slack - $skew_margin, $hold_slack - $skew_margin)}]
+  if {$wanted < 10} {
+    puts [format "%s: enable %.1f ps, launch %.1f ps, hold %.1f ps, left as built" $name $enable_slack \
+      $launch_slack $hold_slack]
+    continue
+  }
+  set start [get_property $clock arrival_max_rise]
+  lassign [$inst getLocation] x y
+  set added 0
+  while {$added < $skew_limit && [get_property $clock arrival_max_rise] - $start < $wanted} {
+    insert_buffer -buffer_cell $skew_buffer -load_pins $clock \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name skew_${skewed}_$added -net_name skew_net_${skewed}_
+    incr added
+  }
+  set moved [expr {[get_property $clock arrival_max_rise] - $start}]
+  puts [format "%s: enable %.1f ps, launch %.1f ps, hold %.1f ps, clock %.1f ps later through %d buffers, enable now %.1f ps" \
+    $name $enable_slack $launch_slack $hold_slack $moved $added [get_property $enable slack_max]]
+  incr skewed
+}
+puts "$skewed clock gates moved later"
+
+# PORT REGISTERS AT THE MEAN ARRIVAL
+# The port budgets count from the mean clock arrival, so a port register must see it within 5%
+# of the period. The clock report below names the port registers and the mean. A register more
+# than the window late moves from its leaf net to the net above its leaf buffer; one more than
+# the window early gets buffers ahead of its clock pin. A move that leaves it further from the
+# mean is undone. The net above a leaf also drives other buffers, and the extracted parasitics
+# of a net do not see a pin moved onto it, so each such net takes at most four registers.
+set port_window 25
+set moves_per_net 4
+set moved_onto {}
+source $flow_dir/clock_report.tcl
+# Only clk's port registers: csr_clk's have a budget of their own and met it on runs 10 and 11.
+set clk_pins {}
+set late_arrivals {}
+foreach pin [get_pins -quiet [all_registers -clock clk -clock_pins]] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend late_arrivals $arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set clk_pins [[$iterm getInst] getName] $pin
+    }
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$late_arrivals] / [llength $late_arrivals]}]
+set balanced 0
+foreach name [dict keys $port_registers] {
+  if {![dict exists $clk_pins $name]} {
+    continue
+  }
+  set pin [dict get $clk_pins $name]
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm CLK]
+  if {$offset > $port_window} {
+    set leaf [$iterm getNet]
+    set driver [[$leaf getFirstOutput] getInst]
+    if {![regexp {^BUFx} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[dict exists $moved_onto [$parent getName]] && [dict get $moved_onto [$parent getName]] >= $moves_per_net} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    set moved [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {abs($moved) >= abs($offset)} {
+      $iterm disconnect
+      $iterm connect $leaf
+      continue
+    }
+    dict incr moved_onto [$parent getName]
+  } elseif {$offset < -$port_window} {
+    lassign [$inst getLocation] x y
+    set added 0
+    while {$added < 4 && [get_property $pin arrival_max_rise] - $mean < -$port_window / 2.0} {
+      insert_buffer -buffer_cell $skew_buffer -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name port_skew_${balanced}_$added -net_name port_skew_net_${balanced}_
+      incr added
+    }
+  } else {
+    continue
+  }
+  puts [format "%s: %.1f ps from the mean, now %.1f ps" $name $offset \
+    [expr {[get_property $pin arrival_max_rise] - $mean}]]
+  incr balanced
+}
+puts "$balanced port registers moved towards the mean arrival"
+
 # HOLD
-# The SRAMs need about 50 ps of hold on every input at every corner, and the scan paths are
-# timed with the enable free.
+# The SRAMs need 50 ps of hold on every input at every corner, and the scan paths are timed
+# with the enable free. The resizer adds at most one buffer to a path in each pass over all
+# failing endpoints. On run 10's routed block, with buffers alone, one pass (14,330 endpoints,
+# 19,472 buffers, +4.7% area) left the collocated SRAM's write data at -106.6 ps, where the first
+# 1,350 iterations had left it (+0.5% area). With the kit's hold cells (HB1xp67 to HB4xp67) free,
+# which the flow otherwise bars with every fractional-size cell, the first 1,350 iterations took
+# the worst hold from -128.3 to -65.6 ps (+0.6% area). They are freed for this repair only.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
 
 # SETUP
-repair_timing -setup -setup_margin 0 -repair_tns 20
+repair_timing -setup -setup_margin 0 -repair_tns 20 -verbose

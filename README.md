@@ -74,7 +74,7 @@ stage registers' load enable off the worst paths (placed WNS from -198.2 to
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model, a package that the bench uses as its scoreboard |
 | `tb/` | self-checking top-level bench, twelve runs |
-| `flow/` | Tcl flow: synthesis, floorplan, power grid, placement, scan, clock tree, routing, finishing and views; the block's settings, floorplan, clock tree and constraints by mode in `flow/mrg/` |
+| `flow/` | Tcl flow: synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO, finishing and views; the block's settings, floorplan, clock tree, ECO edits and constraints by mode in `flow/mrg/` |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `tests/` | the project's own checks: scan shift, four-state reset run, power per load case, gating and Vt shares |
 | `doc/` | specification, interface, microarchitecture, integration notes, floorplan, constraints, design review |
@@ -94,6 +94,7 @@ SIGNOFF PASS counts as signed off.
     make place          # floorplan, scan, power grid, placement: build/mrg/2_place.odb
     make cts            # clock tree and repair: build/mrg/3_cts.odb
     make route          # global and detailed routing: build/mrg/4_route.odb
+    make eco            # timing repair on the routed block's extracted parasitics: build/mrg/4_2_eco.odb
     make gds views      # final database, DEF, netlist, SPEF, GDS, LEF and Liberty at SS and FF
     make handoff        # the hand-off views in build/mrg/handoff
     make signoff        # the whole sign-off, the own checks and the floorplan check on the routed block
