@@ -63,7 +63,7 @@ GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/3_cts.odb flow/setup.tcl flow/$(BLOCK)/setup.
 ROUTE_INPUTS = $(BUILD_DIR)/4_1_global_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl \
   flow/reports.tcl $(SDC)
-FINAL_INPUTS = $(BUILD_DIR)/4_2_eco.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \
+FINAL_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \
   flow/clock_report.tcl flow/reports.tcl $(SDC)
 
 # The temporary file carries the shell's process number, since the sign-off steps run side by side
@@ -130,7 +130,8 @@ $(BUILD_DIR)/4_route.odb: $(BUILD_DIR)/4_route.key
 	@mkdir -p $(LOGS)
 	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/4_route.log
 
-# Timing repair on the routed block with its extracted parasitics
+# Timing repair on the routed block with its extracted parasitics. Finishing does not read it
+# yet: on run 11 its router was killed for memory (44 GB on 12 threads, a fifth of the way).
 $(BUILD_DIR)/4_2_eco.odb: $(BUILD_DIR)/4_2_eco.key
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/4_2_eco.log

@@ -13,30 +13,35 @@ block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 first layout (run 10, no timing repair after the clock tree, one pass of the
 detailed router) went through `make signoff`, whose whole sign-off run ended
 SIGNOFF FAIL. The function, logic, equivalence, crossing, grid, drop, power
-and floorplan checks pass; setup misses by 286 ps and hold by 128 ps on the
-extracted layout, 237 pins exceed the slew limit, six port registers exceed
-the port skew bar, and the router left 43,036 violations, so routing and
-DRC fail and LVS finds 1,896 shorts. The checks that failed outright did so
-only on pending rows that had nothing left to excuse, which are removed.
-Every open item stands in `signoff/pending` with its figure, the run's
-figures are in `runs/signoff.csv`, and its record is
-`runs/r10-frozen-rtl.rst`.
+and floorplan checks pass; setup missed by 286 ps and hold by 128 ps on the
+extracted layout, 237 pins exceeded the slew limit, six port registers the
+port skew bar, and the router left 43,036 violations, so routing and DRC
+fail and LVS finds 1,896 shorts. Every open item stands in `signoff/pending`
+with its figure, the run's figures are in `runs/signoff.csv`, and its record
+is `runs/r10-frozen-rtl.rst`.
+
+Run 11 (`runs/r11-repair.rst`) repaired setup after the tree and drove the
+SRAM clock pins from stronger buffers; a new ECO stage on the extracted
+parasitics ran out of memory in its router. Sign-off's timing checks alone
+read run 11's routed block at -101.3 ps of setup (TNS -66.1 ns), -108.2 ps
+of hold and 48 pins over the slew limit; the router's single pass again left
+about 42,000 violations.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
-The picture is the routed layout of run 10 without the supply mesh: the
+The picture is the routed layout of run 11 without the supply mesh: the
 source and motion banks along the north edge in the west half, with their
 pins facing east, the collocated bank below them, and the three lanes to the
-east beside their reference-channel pins. The placement density of run 10 is
-in `runs/mrg_place.png`.
+east beside their reference-channel pins. The placement density of run 10
+(which run 11 reused) is in `runs/mrg_place.png`.
 
 ## Targets and measured results
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | WNS -286.5 ps, TNS -314.9 ns, 5,159 of 53,510 endpoints, no timing repair; worst are the list builder's history store and entry gate enables | sign-off, run 10 |
-| hold | at SS and FF | -128.3 ps at SS, -109.1 ps at FF (collocated SRAM write data), no repair | sign-off, run 10 |
-| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | insertion 302 to 489 ps at SS, late skew 187 ps; 263 of 1,344 port flops more than 30 ps from the mean, worst 76.6 ps; sign-off: 6 of 1,354 port registers beyond its 47.15 ps bar | extracted run 10, own clock report; sign-off |
+| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 11 before the ECO stage: WNS -101.3 ps, TNS -66.1 ns, 2,714 of 53,510 endpoints (setup repair after the tree); run 10: WNS -286.5 ps, TNS -314.9 ns, no timing repair | sign-off's timing checks on run 11; whole sign-off run, run 10 |
+| hold | at SS and FF | run 11 before the ECO stage: -108.2 ps at SS (a scan input), -101.3 ps at FF (collocated SRAM write data); run 10: -128.3 ps at SS, -109.1 ps at FF; neither had hold repair | sign-off's timing checks on run 11; whole sign-off run, run 10 |
+| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 11: insertion 305 to 521 ps at SS, late skew 215 ps; 201 of 1,344 port flops more than 30 ps from the mean, worst 116.3 ps (`colloc.ready_q`); run 10, sign-off: 6 of 1,354 port registers beyond its 47.15 ps bar | extracted run 11, own clock report; sign-off, run 10 |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload`, commit 55a2734 |
 | first result beat after last prediction beat | at most 8 cycles | at most 7 (4 + lanes), asserted in every bench run | bench, commit 55a2734 |
 | coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off, run 10 |
@@ -50,7 +55,7 @@ in `runs/mrg_place.png`.
 | scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through | own check, run 10 final netlist |
 | four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 10 final netlist |
 | static IR drop | 3% per rail | 0.53% on VDD, 0.62% on VSS | sign-off, run 10 |
-| routing, DRC, LVS | clean | 43,036 router violations after one pass; sign-off's routing check 4,489 shorts, no open net; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts | run 10 |
+| routing, DRC, LVS | clean | 42,416 router violations after one pass (run 11); run 10: 43,036 after one pass, sign-off's routing check 4,489 shorts, no open net; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts | runs 10 and 11 |
 
 The lock sets `cells` to 94,000, twice the planned 47,000, so the sign-off
 size bar is 141,000; the requirement's figure of about 47,000 is not met
@@ -94,7 +99,7 @@ SIGNOFF PASS counts as signed off.
     make place          # floorplan, scan, power grid, placement: build/mrg/2_place.odb
     make cts            # clock tree and repair: build/mrg/3_cts.odb
     make route          # global and detailed routing: build/mrg/4_route.odb
-    make eco            # timing repair on the routed block's extracted parasitics: build/mrg/4_2_eco.odb
+    make eco            # timing repair on the routed block's extracted parasitics: build/mrg/4_2_eco.odb (not read by finishing yet)
     make gds views      # final database, DEF, netlist, SPEF, GDS, LEF and Liberty at SS and FF
     make handoff        # the hand-off views in build/mrg/handoff
     make signoff        # the whole sign-off, the own checks and the floorplan check on the routed block
@@ -109,10 +114,11 @@ clean checkout it takes several hours. Run 10 took 2 h 18 min from synthesis
 to the final database on 12 threads (global placement 35 min, the router's
 one pass 55 min) before the sign-off steps, whose whole sign-off run
 took 3 h 41 min, most of it the constraint audit (an hour a mode on one
-thread) and the routing check. `SKIP_REPAIR=1`
-takes the tree to routing without timing repair, and `ROUTE_ITERATIONS`
-ends the detailed router early; both were used for run 10 and are not for
-sign-off.
+thread) and the routing check. Run 11's stages after placement took 24 min
+(tree), 17 min (global routing) and 59 min (one router pass). `SKIP_REPAIR=1`
+takes the tree to routing without timing repair (run 10), and
+`ROUTE_ITERATIONS=0` ends the detailed router after one pass (runs 10 and 11);
+neither is for sign-off.
 
 `make ci` runs `signoff run signoff/mrg.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement (which fails on an
@@ -151,22 +157,31 @@ fails unless reset clears them.
 
 ## Open
 
-- Timing: no repair has run on a layout yet. After the tree of run 10 the
-  worst setup paths are clock gate enables whose gates sit near the root
-  (the list builder's entry gates, the lane and source bank gates), and a
-  repair probe on that tree stopped improving at -96.6 ps on them; they need
-  useful skew or earlier enables. Hold fails on the SRAM write data, since
-  the SRAMs' clock pins hang at leaf level, up to 185 um from their leaf
-  driver (run 10).
-- Detailed routing: one pass leaves about 43,000 violations (runs 7 and 10),
-  most on M2 at pin access; the second pass of run 7 left 7,541. No layout
-  has been routed clean, so DRC and LVS fail.
-- Slew: 237 pins over the limit at SS on run 10, on a layout without repair.
-- Port flops: 263 of 1,344 lie more than 30 ps from the mean clock arrival
-  (worst 76.6 ps), most of them the lanes' response sample and request data
-  registers; six exceed sign-off's 47.15 ps bar, and the clock pin of the
-  collocated loader's ready flop sees 185 ps of slew at TT.
+- Timing: setup repair after the tree took the extracted setup from -286.5
+  (run 10) to -101.3 ps (run 11). The ECO stage (`make eco`) moves clock
+  gates whose enables miss setup later where their branches have setup and
+  hold to spare, moves port registers towards the mean arrival, and repairs
+  hold and setup on the extracted parasitics. On run 11 its edits reached
+  -62.0 ps of hold and -29.5 ps of setup on parasitics that no longer covered
+  the changed nets, and then its router was killed for memory (44.3 GB on 12
+  threads) a fifth of the way through its pass, so no database came out and
+  the finishing stage still reads the routed database (`runs/r11-repair.rst`).
+  Its hold repair stops after one pass, and the cells it adds cost setup that
+  the following setup repair has to win back.
+- Hold: the SRAM write data miss hold by about 100 ps at FF, since each SRAM's
+  clock hangs below its bank gate, up to 185 um from the gate's leaf buffer,
+  and arrives after the registers that launch its inputs; the resizer adds
+  one cell a path a pass, so these pins move slowly.
+- Detailed routing: one pass leaves about 42,000 violations (runs 7, 10 and
+  11), most on M2 at pin access; the second pass of run 7 left 7,541. No
+  layout has been routed clean, so DRC and LVS fail.
+- Slew: 237 pins over the limit at SS on run 10, on a layout without repair;
+  run 11's routing stage repaired 70 slew violations on the global routes.
+- Port flops: 201 of 1,344 lie more than 30 ps from the mean clock arrival on
+  run 11's routed block, most of them the lanes' response sample registers;
+  the worst, `colloc.ready_q` (116.3 ps late), stands beside the collocated
+  SRAM, far from the rest of the ungated tree. The ECO stage moves port
+  registers towards the mean.
 - The cell count is 2.8 times the planned 47,000, because each lane carries
   the full motion of its merge lists through three stages, and the stage
   registers have load enables.
-- The ECO stage (`make eco`) has not run.
