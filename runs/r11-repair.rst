@@ -85,8 +85,8 @@ M2 at pin access::
     Total wire length = 1047561 um.
 
 The finishing stage ran on this database as well (3 threads, into a folder of
-its own, the picture kept out of the repository), to measure the routed block
-before the ECO stage. With the extracted parasitics read for both corners::
+its own), to measure the routed block before the ECO stage; its picture is
+``runs/mrg_route.png``. With the extracted parasitics read for both corners::
 
     worst slack max -101.3
     worst slack min -108.2
@@ -181,17 +181,17 @@ router.
 - Port balancing first took the mean of ``clk`` for ``csr_clk``'s registers
   and delayed them; it now works on ``clk``'s port registers only. 275 port
   registers were moved, the early motion write registers from about -35 ps to
-  within 15 ps of the mean.
+  within 15 ps of the mean (before the limit of four moved registers on one
+  net, which came after this probe).
 - Hold repair with buffers alone (the probe capped both repairs with
   ``-max_iterations 300``; the hold repair ran one pass and stopped): 14,330
   endpoints, 19,472 buffers (+4.7% area), worst hold from -129.6 to -106.6 ps,
   TNS from -229.3 to -77.7 ns. The resizer adds at most one buffer to a path
   in each pass, so the SRAM inputs, which lack about 100 ps at FF, moved
-  little. With the kit's hold
-  cells free (a second copy, hold repair only), the same first 1,350
-  iterations reached -65.6 ps (against -106.6) for +0.6% area (against
-  +0.5%); it was stopped after 11,650 iterations, still in its first pass, at
-  -64.4 ps and -9.5 ns for +3.7%.
+  little. With the kit's hold cells free (a second copy, hold repair only),
+  the same first 1,350 iterations reached -65.6 ps (against -106.6) for +0.6%
+  area (against +0.5%); it was stopped after 11,650 iterations, still in its
+  first pass, at -64.4 ps and -9.5 ns for +3.7%.
 - Setup repair, legalisation of the 21,178 new and resized cells (no failure,
   at most 23.4 um moved) and incremental global routing of 17,458 nets then
   ran; the stale parasitics of the changed nets read -92.3 ps setup and
