@@ -62,7 +62,8 @@ CTS_INPUTS = $(BUILD_DIR)/2_place.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flo
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/3_cts.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl flow/reports.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD_DIR)/4_1_global_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl \
-  flow/reports.tcl $(SDC)
+  flow/reports.tcl flow/clock_report.tcl $(SDC)
+ECO_ROUTE_INPUTS = $(BUILD_DIR)/4_2_eco_edit.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl
 FINAL_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \
   flow/clock_report.tcl flow/reports.tcl $(SDC)
 
@@ -95,8 +96,11 @@ $(BUILD_DIR)/4_1_global_route.key: $(GLOBAL_ROUTE_INPUTS) FORCE
 $(BUILD_DIR)/4_route.key: $(ROUTE_INPUTS) FORCE
 	$(call write_key,$(ROUTE_INPUTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
-$(BUILD_DIR)/4_2_eco.key: $(ECO_INPUTS) FORCE
-	$(call write_key,$(ECO_INPUTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+$(BUILD_DIR)/4_2_eco_edit.key: $(ECO_INPUTS) FORCE
+	$(call write_key,$(ECO_INPUTS))
+
+$(BUILD_DIR)/4_2_eco.key: $(ECO_ROUTE_INPUTS) FORCE
+	$(call write_key,$(ECO_ROUTE_INPUTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
 $(BUILD_DIR)/final.key: $(FINAL_INPUTS) FORCE
 	$(call write_key,$(FINAL_INPUTS))
@@ -130,11 +134,16 @@ $(BUILD_DIR)/4_route.odb: $(BUILD_DIR)/4_route.key
 	@mkdir -p $(LOGS)
 	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/4_route.log
 
-# Timing repair on the routed block with its extracted parasitics. Finishing does not read it
-# yet: on run 11 its router was killed for memory (44 GB on 12 threads, a fifth of the way).
+# Timing repair on the routed block with its extracted parasitics, then its detailed route in a
+# session of its own. Finishing does not read it yet: on run 11, in one session, its router was
+# killed for memory (44 GB on 12 threads, a fifth of the way).
+$(BUILD_DIR)/4_2_eco_edit.odb: $(BUILD_DIR)/4_2_eco_edit.key
+	@mkdir -p $(LOGS)
+	ECO_STEP=edit $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/4_2_eco_edit.log
+
 $(BUILD_DIR)/4_2_eco.odb: $(BUILD_DIR)/4_2_eco.key
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/4_2_eco.log
+	ECO_STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/4_2_eco.log
 
 $(BUILD_DIR)/final/$(BLOCK).odb: $(BUILD_DIR)/final.key
 	@mkdir -p $(LOGS)

@@ -198,9 +198,10 @@ specification, clocks, gating and test):
 
 The ECO stage (``flow/eco.tcl`` with ``flow/mrg/eco.tcl``) works on the routed
 block with its extracted parasitics, read for both corners, and routes again
-only the nets of the cells that it adds or resizes. On run 11 its router ran
-out of memory, so the finishing stage does not read its database yet. Its
-steps:
+only the nets of the cells that it adds or resizes, in a session of its own.
+On run 11, with the router in the same session as the edits, the router ran
+out of memory, so the finishing stage does not read the stage's database yet.
+Its steps:
 
 - A clock gate whose enable misses setup is clocked later through ``BUFx2``
   cells on its clock pin, by the smallest of the enable's miss, the setup slack

@@ -3,7 +3,26 @@ source $flow_dir/reports.tcl
 
 # Timing repair on the routed block with its extracted parasitics, as a stage between detailed
 # routing and finishing. Only the cells that the edits add or resize move, and only the nets on
-# them are routed again.
+# them are routed again. The edits and the detailed route run in two sessions (ECO_STEP edit or
+# route): in one session on run 11, the router's memory came on top of the timer's, the
+# parasitics' and the resizer's, and the kernel stopped it at 44.3 GB.
+set step $::env(ECO_STEP)
+if {$step eq "route"} {
+  load_database $build_dir/4_2_eco_edit.odb
+
+  # DETAILED ROUTE
+  # The router also works on the violations that the routing stage left; ROUTE_ITERATIONS ends it
+  # as in that stage.
+  set iterations {}
+  if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    set iterations [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+  }
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -save_guide_updates {*}$iterations -verbose 1
+  check_supplies
+  write_db $build_dir/4_2_eco.odb
+  exit
+}
+
 load_database $build_dir/4_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -59,15 +78,6 @@ foreach inst $changed {
 }
 puts "$rerouted nets to route again"
 global_route -end_incremental
-
-# DETAILED ROUTE
-# The router also works on the violations that the routing stage left; ROUTE_ITERATIONS ends it
-# as in that stage.
-set iterations {}
-if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-  set iterations [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
-}
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -save_guide_updates {*}$iterations -verbose 1
 check_supplies
 
-write_db $build_dir/4_2_eco.odb
+write_db $build_dir/4_2_eco_edit.odb

@@ -158,8 +158,11 @@ hold -108.2 ps).
   The stage wrote no database.
 
 The finishing stage therefore still reads the routed database, and the ECO
-stage is a target of its own (``make eco``) until its router fits: in a
-session of its own, on fewer threads, or after a router that has converged.
+stage is a target of its own (``make eco``) until its router fits. The stage
+now runs its edits and its router in two sessions (``ECO_STEP`` edit and
+route), so that the router's session holds no timer or parasitics. That
+version was started on run 11 as this record was written; its result is not
+in this record.
 
 Probes on run 10's routed block
 -------------------------------

@@ -166,6 +166,8 @@ fails unless reset clears them.
   the changed nets, and then its router was killed for memory (44.3 GB on 12
   threads) a fifth of the way through its pass, so no database came out and
   the finishing stage still reads the routed database (`runs/r11-repair.rst`).
+  The stage now routes in a session of its own; that version has not yet
+  been seen through.
   Its hold repair stops after one pass, and the cells it adds cost setup that
   the following setup repair has to win back.
 - Hold: the SRAM write data miss hold by about 100 ps at FF, since each SRAM's
