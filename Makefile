@@ -5,10 +5,13 @@ NETLIST ?= $(BUILD_DIR)/synth/$(BLOCK).v
 SDC ?= flow/$(BLOCK)/func.sdc
 IMAGE ?= runs/$(BLOCK)_place.png
 SKIP_REPAIR ?= 0
-# Empty: the detailed router runs until clean; a number ends it after that many passes (0 is one)
-ROUTE_ITERATIONS ?=
+# A number ends the detailed router after that many passes (0 is one); empty, it runs until clean.
+# The routing stage's one pass gives the wires whose extraction the ECO stage times; that stage
+# then routes every signal net again, until clean unless ECO_ROUTE_ITERATIONS is set.
+ROUTE_ITERATIONS ?= 0
+ECO_ROUTE_ITERATIONS ?=
 
-export BLOCK THREADS BUILD_DIR NETLIST SDC IMAGE SKIP_REPAIR ROUTE_ITERATIONS
+export BLOCK THREADS BUILD_DIR NETLIST SDC IMAGE SKIP_REPAIR ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS
 
 # save_image draws without a display
 export QT_QPA_PLATFORM := offscreen
@@ -64,7 +67,7 @@ ROUTE_INPUTS = $(BUILD_DIR)/4_1_global_route.odb flow/setup.tcl flow/$(BLOCK)/se
 ECO_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl \
   flow/reports.tcl flow/clock_report.tcl $(SDC)
 ECO_ROUTE_INPUTS = $(BUILD_DIR)/4_2_eco_edit.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl
-FINAL_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \
+FINAL_INPUTS = $(BUILD_DIR)/4_2_eco.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \
   flow/clock_report.tcl flow/reports.tcl $(SDC)
 
 # The temporary file carries the shell's process number, since the sign-off steps run side by side
@@ -100,7 +103,7 @@ $(BUILD_DIR)/4_2_eco_edit.key: $(ECO_INPUTS) FORCE
 	$(call write_key,$(ECO_INPUTS))
 
 $(BUILD_DIR)/4_2_eco.key: $(ECO_ROUTE_INPUTS) FORCE
-	$(call write_key,$(ECO_ROUTE_INPUTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+	$(call write_key,$(ECO_ROUTE_INPUTS),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS))
 
 $(BUILD_DIR)/final.key: $(FINAL_INPUTS) FORCE
 	$(call write_key,$(FINAL_INPUTS))

@@ -197,11 +197,16 @@ specification, clocks, gating and test):
   about one endpoint a second for hold.
 
 The ECO stage (``flow/eco.tcl`` with ``flow/mrg/eco.tcl``) works on the routed
-block with its extracted parasitics, read for both corners, and routes again
-only the nets of the cells that it adds or resizes, in a session of its own.
-On run 11, with the router in the same session as the edits, the router ran
-out of memory, so the finishing stage does not read the stage's database yet.
-Its steps:
+block with its extracted parasitics, read for both corners. The routing
+stage's router makes one pass (``ROUTE_ITERATIONS=0``): its wires serve the
+extraction that the edits are timed on. The edits end with an incremental
+global route of the nets that they touched. A second session then takes
+every signal wire away and routes the block again along those guides, until
+clean unless ``ECO_ROUTE_ITERATIONS`` ends it, and the finishing stage reads
+its database. On run 11 the router first ran in the edits' session and ran out of
+memory (44.3 GB); in a session of its own, with the untouched wires kept, it
+stopped on pins without an access point (DRT-1231) on nets that the edits had
+not touched, and had used 37.7 GB at a fifth of its first pass. Its steps:
 
 - A clock gate whose enable misses setup is clocked later through ``BUFx2``
   cells on its clock pin, by the smallest of the enable's miss, the setup slack
@@ -210,7 +215,8 @@ Its steps:
 - A port register more than 25 ps from the mean arrival moves towards it: a late
   one onto the net above its leaf buffer, an early one behind ``BUFx2`` cells.
 - Hold (5 ps margin, with ``scan_en`` free so that shift paths are buffered
-  too, and with the kit's hold cells allowed) and then setup are repaired.
+  too, and with the kit's hold cells allowed) is repaired in up to three
+  passes, while each takes a tenth or more off the total, and then setup.
 
 Checks
 ------

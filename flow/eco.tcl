@@ -10,12 +10,25 @@ set step $::env(ECO_STEP)
 if {$step eq "route"} {
   load_database $build_dir/4_2_eco_edit.odb
 
+  # Every signal wire is taken away and routed again along the guides of the incremental global
+  # route. On run 11, with the untouched wires kept, the router's first pass stopped on pins
+  # without an access point (DRT-1231) on nets that the edits had not touched, and its memory
+  # reached 37.7 GB at a fifth of the pass, against 18.1 GB for the same fifth of the first route.
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "$destroyed signal wires taken away"
+
   # DETAILED ROUTE
-  # The router also works on the violations that the routing stage left; ROUTE_ITERATIONS ends it
-  # as in that stage.
+  # ECO_ROUTE_ITERATIONS ends it after that many passes, as ROUTE_ITERATIONS does the routing
+  # stage's; empty, it runs until clean.
   set iterations {}
-  if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-    set iterations [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+  if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+    set iterations [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   }
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -save_guide_updates {*}$iterations -verbose 1
   check_supplies
