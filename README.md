@@ -21,11 +21,14 @@ with its figure, the run's figures are in `runs/signoff.csv`, and its record
 is `runs/r10-frozen-rtl.rst`.
 
 Run 11 (`runs/r11-repair.rst`) repaired setup after the tree and drove the
-SRAM clock pins from stronger buffers; a new ECO stage on the extracted
-parasitics ran out of memory in its router. Sign-off's timing checks alone
-read run 11's routed block at -101.3 ps of setup (TNS -66.1 ns), -108.2 ps
-of hold and 48 pins over the slew limit; the router's single pass again left
-about 42,000 violations.
+SRAM clock pins from stronger buffers. Run 12 (`runs/r12-eco.rst`) took run
+11's routed block through the ECO stage (useful skew at clock gates, port
+registers towards the mean arrival, hold in two passes, setup) and one
+router pass over every signal net, and the finishing stage now reads that
+database. Its extracted timing reads -84.1 ps of setup (TNS -63.7 ns) and
+-48.7 ps of hold, against -101.3 ps and -108.2 ps before the ECO stage; the
+router's single pass again left about 43,000 violations, and its second pass
+is too slow for a session (below).
 
 ![routed layout of mrg](runs/mrg_route.png)
 
@@ -48,12 +51,12 @@ east beside their reference-channel pins. The placement density of run 10
 | mutants | sign-off's bars | 93.3% and 95% caught; the three survivors are equivalent (below) | sign-off, run 10 |
 | cells | about 47,000 | 132,345 at synthesis with 3 lanes (lock allows 141,000) | run 10, commit 55a2734 |
 | outline | 3:2 rectangle, 53% | 286.74 x 191.16 um, 53.13% at floorplan | run 10, commit 55a2734 |
-| SLVT share | at most 35% of cells | 6.44% | own check, run 10 final netlist |
-| flops behind clock gates | at least 90% | 99.35% | own check, run 10 final netlist |
-| idle power | at most 15% of full load | 8.9% (full load 32.224 mW of standard cells, with the extracted parasitics) | own check, run 10 final netlist |
-| one lane busy | at most 45% of full load | 17.2% (same) | own check, run 10 final netlist |
-| scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through | own check, run 10 final netlist |
-| four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 10 final netlist |
+| SLVT share | at most 35% of cells | 8.09% (run 10: 6.44%) | own check, run 12 final netlist |
+| flops behind clock gates | at least 90% | 99.35% | own check, run 12 final netlist |
+| idle power | at most 15% of full load | 9.1% (full load 33.232 mW of standard cells, with the extracted parasitics) | own check, run 12 final netlist |
+| one lane busy | at most 45% of full load | 17.5% (same) | own check, run 12 final netlist |
+| scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through, the hold cells on the scan paths included | own check, run 12 final netlist |
+| four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 12 final netlist |
 | static IR drop | 3% per rail | 0.53% on VDD, 0.62% on VSS | sign-off, run 10 |
 | routing, DRC, LVS | clean | 42,416 router violations after one pass (run 11); run 10: 43,036 after one pass, sign-off's routing check 4,489 shorts, no open net; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts | runs 10 and 11 |
 
@@ -99,7 +102,7 @@ SIGNOFF PASS counts as signed off.
     make place          # floorplan, scan, power grid, placement: build/mrg/2_place.odb
     make cts            # clock tree and repair: build/mrg/3_cts.odb
     make route          # global and detailed routing: build/mrg/4_route.odb
-    make eco            # timing repair on the routed block's extracted parasitics: build/mrg/4_2_eco.odb (not read by finishing yet)
+    make eco            # timing repair on the routed block's extracted parasitics, then routing again: build/mrg/4_2_eco.odb
     make gds views      # final database, DEF, netlist, SPEF, GDS, LEF and Liberty at SS and FF
     make handoff        # the hand-off views in build/mrg/handoff
     make signoff        # the whole sign-off, the own checks and the floorplan check on the routed block
@@ -115,10 +118,14 @@ to the final database on 12 threads (global placement 35 min, the router's
 one pass 55 min) before the sign-off steps, whose whole sign-off run
 took 3 h 41 min, most of it the constraint audit (an hour a mode on one
 thread) and the routing check. Run 11's stages after placement took 24 min
-(tree), 17 min (global routing) and 59 min (one router pass). `SKIP_REPAIR=1`
-takes the tree to routing without timing repair (run 10), and
-`ROUTE_ITERATIONS=0` ends the detailed router after one pass (runs 10 and 11);
-neither is for sign-off.
+(tree), 17 min (global routing) and 59 min (one router pass); run 12's ECO
+stage took 46 min for its edits and 58 min for one router pass over every
+signal net. `SKIP_REPAIR=1` takes the tree to routing without timing repair
+(run 10). The routing stage's router makes one pass by default
+(`ROUTE_ITERATIONS=0`), whose wires the ECO stage's extraction times; the
+ECO stage then routes every signal net again, until clean unless
+`ECO_ROUTE_ITERATIONS` ends it (run 12: `ECO_ROUTE_ITERATIONS=0`, one pass,
+which is not for sign-off).
 
 `make ci` runs `signoff run signoff/mrg.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement (which fails on an
@@ -158,25 +165,29 @@ fails unless reset clears them.
 ## Open
 
 - Timing: setup repair after the tree took the extracted setup from -286.5
-  (run 10) to -101.3 ps (run 11). The ECO stage (`make eco`) moves clock
-  gates whose enables miss setup later where their branches have setup and
-  hold to spare, moves port registers towards the mean arrival, and repairs
-  hold and setup on the extracted parasitics. On run 11 its edits reached
-  -62.0 ps of hold and -29.5 ps of setup on parasitics that no longer covered
-  the changed nets, and then its router was killed for memory (44.3 GB on 12
-  threads) a fifth of the way through its pass, so no database came out and
-  the finishing stage still reads the routed database (`runs/r11-repair.rst`).
-  The stage now routes in a session of its own; that version has not yet
-  been seen through.
-  Its hold repair stops after one pass, and the cells it adds cost setup that
-  the following setup repair has to win back.
-- Hold: the SRAM write data miss hold by about 100 ps at FF, since each SRAM's
-  clock hangs below its bank gate, up to 185 um from the gate's leaf buffer,
-  and arrives after the registers that launch its inputs; the resizer adds
-  one cell a path a pass, so these pins move slowly.
-- Detailed routing: one pass leaves about 42,000 violations (runs 7, 10 and
-  11), most on M2 at pin access; the second pass of run 7 left 7,541. No
-  layout has been routed clean, so DRC and LVS fail.
+  (run 10) to -101.3 ps (run 11), and the ECO stage to -84.1 ps (run 12). The
+  ECO's own estimate read -29.5 ps: it times its edits on the old wires and
+  the new cells' nets without wires, and every net is routed again after it.
+  The worst paths end in the history table's registers. Its hold cells (14,204
+  in two passes, +4.9% area) sit partly on paths with little setup to spare,
+  the motion banks' address inputs among them, which the setup repair after
+  them has to win back.
+- Hold: -48.7 ps after the ECO stage (run 12; -108.2 ps before), worst at the
+  scan input of `colloc.ready_q`, then `reset_tree[0]` (-26.8 ps). The worst
+  hold endpoints before the ECO stage were scan inputs, where one register's
+  output feeds the next directly, so their misses come from clock skew
+  between the two (the tree's late skew is 214 ps); the hold cells' area is
+  the cost of that skew.
+- Detailed routing: one pass leaves about 43,000 violations (runs 7, 10, 11
+  and 12), most of them end-of-line keep-outs and shorts on M2 at pin access.
+  On run 12 the second pass ran slower than the first (40% in 33 minutes, at
+  32,498 violations and 36.4 GB), so a run to clean does not fit in one
+  working session with this many cells (161,364 instances after the ECO
+  stage, 59% of the core with the SRAMs). No layout has been routed clean, so
+  DRC and LVS fail.
+- Floorplan check on the routed block: fails on run 12 with 58.48% utilisation
+  against its bar of 53% plus 4 points (run 10's routed block passed). The
+  ECO stage's hold cells took the area up by 4.9%.
 - Slew: 237 pins over the limit at SS on run 10, on a layout without repair;
   run 11's routing stage repaired 70 slew violations on the global routes.
 - Port flops: 201 of 1,344 lie more than 30 ps from the mean clock arrival on
