@@ -114,3 +114,33 @@ Own checks on the final netlist
 - floorplan check on the routed database: fail, utilisation 58.48% against
   the check's bar of 53% plus 4 points; every other item passed. Run 10's
   routed block passed; the ECO stage's hold cells added 4.9% of area.
+
+Sign-off's timing checks
+------------------------
+
+``signoff run signoff/mrg.toml --only slack,electrical`` on this layout (its
+own export and extraction, 46 minutes)::
+
+    fail setup/func/SS: -0.084124 ns, motion.write_q[64]_reg/QN to
+         history_table.table_q[286]_reg/D; 2747 of 53510 endpoints miss, by 62.75 ns
+    fail hold/func/SS: -0.043721 ns, rst_n to reset_tree[0]_reg/D; 27 of 53472 endpoints
+         miss, by 0.1866 ns
+    fail hold/func/TT: -0.043255 ns, history_table.table_q[121]_reg/QN to
+         colloc.ready_q_reg/SI; 17 of 53472 endpoints miss, by 0.1115 ns
+    fail hold/func/FF: -0.048663 ns, history_table.table_q[121]_reg/QN to
+         colloc.ready_q_reg/SI; 46 of 53472 endpoints miss, by 0.1503 ns
+    (shift mode: the same hold figures; its setup passes)
+    fail slew/func/SS: 84 pins over; worst _221008_/B 0.5065 ns (at most 0.32)
+    fail slew/func/TT: 19 pins over; fail slew/func/FF: 19 pins over
+    fail capacitance/func/SS: 1 pins over; worst hold19473/Y 24.52 fF (at most 23.04)
+
+Sign-off reads the same setup as the finishing stage. Against run 11 before
+the ECO stage (setup -101.3 ps, 2,714 endpoints; hold -108.2 ps at SS with
+6,470 endpoints, -101.3 ps at FF with 10,317), hold misses fell from
+thousands of endpoints to 17 to 46 a corner, all within 49 ps. Slew got
+worse (84 pins at SS against 48), the worst pin is the same; one of the new
+hold cells drives more than its capacitance limit.
+
+``signoff run signoff/mrg.toml --only lvs`` (with ``routing``, in a run of
+its own) on run 12's GDS: 1,898 shorts, VDD to VSS among them (run 10: 1,896),
+from the router's single pass.

@@ -25,10 +25,11 @@ SRAM clock pins from stronger buffers. Run 12 (`runs/r12-eco.rst`) took run
 11's routed block through the ECO stage (useful skew at clock gates, port
 registers towards the mean arrival, hold in two passes, setup) and one
 router pass over every signal net, and the finishing stage now reads that
-database. Its extracted timing reads -84.1 ps of setup (TNS -63.7 ns) and
--48.7 ps of hold, against -101.3 ps and -108.2 ps before the ECO stage; the
-router's single pass again left about 43,000 violations, and its second pass
-is too slow for a session (below).
+database. Sign-off's timing checks read -84.1 ps of setup (TNS -62.8 ns) and
+-48.7 ps of hold on 17 to 46 endpoints a corner, against -101.3 ps and
+-108.2 ps on thousands of endpoints before the ECO stage, and 84 pins over
+the slew limit; the router's single pass again left about 43,000
+violations, and its second pass is too slow for a session (below).
 
 ![routed layout of mrg](runs/mrg_route.png)
 
@@ -42,9 +43,9 @@ east beside their reference-channel pins. The placement density of run 10
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 11 before the ECO stage: WNS -101.3 ps, TNS -66.1 ns, 2,714 of 53,510 endpoints (setup repair after the tree); run 10: WNS -286.5 ps, TNS -314.9 ns, no timing repair | sign-off's timing checks on run 11; whole sign-off run, run 10 |
-| hold | at SS and FF | run 11 before the ECO stage: -108.2 ps at SS (a scan input), -101.3 ps at FF (collocated SRAM write data); run 10: -128.3 ps at SS, -109.1 ps at FF; neither had hold repair | sign-off's timing checks on run 11; whole sign-off run, run 10 |
-| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 11: insertion 305 to 521 ps at SS, late skew 215 ps; 201 of 1,344 port flops more than 30 ps from the mean, worst 116.3 ps (`colloc.ready_q`); run 10, sign-off: 6 of 1,354 port registers beyond its 47.15 ps bar | extracted run 11, own clock report; sign-off, run 10 |
+| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 12 (after the ECO stage, one router pass): WNS -84.1 ps, TNS -62.8 ns, 2,747 of 53,510 endpoints; run 11 before the ECO stage: -101.3 ps, -66.1 ns; run 10: -286.5 ps, -314.9 ns, no timing repair | sign-off's timing checks on runs 12 and 11; whole sign-off run, run 10 |
+| hold | at SS and FF | run 12: -43.7 ps at SS (27 endpoints, `rst_n` to `reset_tree[0]`), -48.7 ps at FF (46 endpoints, the scan input of `colloc.ready_q`); run 11 before the ECO stage: -108.2 ps at SS, -101.3 ps at FF, 6,470 and 10,317 endpoints, no hold repair | sign-off's timing checks on runs 12 and 11 |
+| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 12: insertion 282 to 496 ps at SS, late skew 214 ps; 321 of 1,344 port flops more than 30 ps from the mean, worst 61.6 ps; run 11 before the ECO stage: 201, worst 116.3 ps (`colloc.ready_q`); run 10, sign-off: 6 of 1,354 port registers beyond its 47.15 ps bar | extracted runs 12 and 11, own clock report; sign-off, run 10 |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload`, commit 55a2734 |
 | first result beat after last prediction beat | at most 8 cycles | at most 7 (4 + lanes), asserted in every bench run | bench, commit 55a2734 |
 | coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off, run 10 |
@@ -58,7 +59,7 @@ east beside their reference-channel pins. The placement density of run 10
 | scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through, the hold cells on the scan paths included | own check, run 12 final netlist |
 | four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 12 final netlist |
 | static IR drop | 3% per rail | 0.53% on VDD, 0.62% on VSS | sign-off, run 10 |
-| routing, DRC, LVS | clean | 42,416 router violations after one pass (run 11); run 10: 43,036 after one pass, sign-off's routing check 4,489 shorts, no open net; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts | runs 10 and 11 |
+| routing, DRC, LVS | clean | 43,024 router violations after the ECO stage's one pass (run 12), 42,416 after one pass (run 11); run 10: 43,036 after one pass, sign-off's routing check 4,489 shorts, no open net; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts; run 12: LVS 1,898 shorts | runs 10 to 12 |
 
 The lock sets `cells` to 94,000, twice the planned 47,000, so the sign-off
 size bar is 141,000; the requirement's figure of about 47,000 is not met
@@ -188,13 +189,16 @@ fails unless reset clears them.
 - Floorplan check on the routed block: fails on run 12 with 58.48% utilisation
   against its bar of 53% plus 4 points (run 10's routed block passed). The
   ECO stage's hold cells took the area up by 4.9%.
-- Slew: 237 pins over the limit at SS on run 10, on a layout without repair;
-  run 11's routing stage repaired 70 slew violations on the global routes.
-- Port flops: 201 of 1,344 lie more than 30 ps from the mean clock arrival on
-  run 11's routed block, most of them the lanes' response sample registers;
-  the worst, `colloc.ready_q` (116.3 ps late), stands beside the collocated
-  SRAM, far from the rest of the ungated tree. The ECO stage moves port
-  registers towards the mean.
+- Slew: 84 pins over the limit at SS on run 12 (48 on run 11 before the ECO
+  stage, 237 on run 10 without repair), worst 0.51 ns against 0.32 on the
+  same pin each time; one ECO hold cell drives 24.5 fF against its 23.0 fF
+  limit. The ECO stage repairs timing, not slew.
+- Port flops: 321 of 1,344 lie more than 30 ps from the mean clock arrival on
+  run 12's routed block (201 on run 11), the worst 61.6 ps (116.3 ps on run
+  11, `colloc.ready_q`, which stands beside the collocated SRAM, far from the
+  rest of the ungated tree). The ECO stage moves port registers towards the
+  mean that it reads, but routing the clock nets again moved the mean 12.5 ps
+  earlier, so many of them fall outside again.
 - The cell count is 2.8 times the planned 47,000, because each lane carries
   the full motion of its merge lists through three stages, and the stage
   registers have load enables.
