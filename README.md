@@ -33,11 +33,11 @@ violations, and its second pass is too slow for a session (below).
 
 ![routed layout of mrg](runs/mrg_route.png)
 
-The picture is the routed layout of run 11 without the supply mesh: the
+The picture is the routed layout of run 12 without the supply mesh: the
 source and motion banks along the north edge in the west half, with their
 pins facing east, the collocated bank below them, and the three lanes to the
 east beside their reference-channel pins. The placement density of run 10
-(which run 11 reused) is in `runs/mrg_place.png`.
+(which runs 11 and 12 reused) is in `runs/mrg_place.png`.
 
 ## Targets and measured results
 
