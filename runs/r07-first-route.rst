@@ -70,4 +70,6 @@ of -273.0 ps. The setup figure contradicts the -386.3 ps at global routing
 on the same netlist and has not been explained, so it is not used anywhere.
 The whole sign-off run did not start before the end of the session.
 
-![routed layout of run 7](mrg_route.png)
+The picture that stood here was run 7's layout in ``mrg_route.png``, which
+later runs have since drawn over; that file now shows the newest routed
+layout (see the runs table).

@@ -85,8 +85,8 @@ M2 at pin access::
     Total wire length = 1047561 um.
 
 The finishing stage ran on this database as well (3 threads, into a folder of
-its own), to measure the routed block before the ECO stage; its picture is
-``runs/mrg_route.png``. With the extracted parasitics read for both corners::
+its own), to measure the routed block before the ECO stage; its picture was
+``runs/mrg_route.png`` until run 12 drew its own there. With the extracted parasitics read for both corners::
 
     worst slack max -101.3
     worst slack min -108.2
