@@ -144,3 +144,7 @@ hold cells drives more than its capacitance limit.
 ``signoff run signoff/mrg.toml --only lvs`` (with ``routing``, in a run of
 its own) on run 12's GDS: 1,898 shorts, VDD to VSS among them (run 10: 1,896),
 from the router's single pass.
+
+The routing check (same run, 27 minutes) found 4,516 shorts and 36 failing
+rule items, the most M2 end-of-line keep-outs (12,654), and no open net among
+153,831 signal nets (run 10: 4,489 shorts, 39 items).

@@ -59,7 +59,7 @@ east beside their reference-channel pins. The placement density of run 10
 | scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through, the hold cells on the scan paths included | own check, run 12 final netlist |
 | four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 12 final netlist |
 | static IR drop | 3% per rail | 0.53% on VDD, 0.62% on VSS | sign-off, run 10 |
-| routing, DRC, LVS | clean | 43,024 router violations after the ECO stage's one pass (run 12), 42,416 after one pass (run 11); run 10: 43,036 after one pass, sign-off's routing check 4,489 shorts, no open net; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts; run 12: LVS 1,898 shorts | runs 10 to 12 |
+| routing, DRC, LVS | clean | 43,024 router violations after the ECO stage's one pass (run 12), 42,416 after one pass (run 11); run 12, sign-off's routing check: 4,516 shorts, 36 rule items, no open net; run 10: 43,036 after one pass, 4,489 shorts; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts; run 12: LVS 1,898 shorts | runs 10 to 12 |
 
 The lock sets `cells` to 94,000, twice the planned 47,000, so the sign-off
 size bar is 141,000; the requirement's figure of about 47,000 is not met
