@@ -148,3 +148,25 @@ from the router's single pass.
 The routing check (same run, 27 minutes) found 4,516 shorts and 36 failing
 rule items, the most M2 end-of-line keep-outs (12,654), and no open net among
 153,831 signal nets (run 10: 4,489 shorts, 39 items).
+
+The clocks check (port skew and clock slew, ``--only clocks`` in a run of
+its own) was still in its constraint audit after 110 minutes when this
+record was written; its figures are not in, and the clocks row of the
+pending list still carries run 10's.
+
+Open after run 12
+-----------------
+
+- The router: the second pass over this block runs slower than the first,
+  so no run to clean fits in a session; routing, DRC and LVS stay open.
+- The ECO's setup estimate (-29.5 ps) missed the routed result (-84.1 ps) by
+  55 ps, since it cannot see the wires of the nets that it creates or that
+  the router redraws.
+- Hold: 27 to 46 endpoints a corner, within 49 ps, among them a reset port
+  path (``rst_n`` to ``reset_tree[0]``) and ``colloc.ready_q``'s scan input.
+- Slew (84 pins at SS) and one hold cell over its capacitance limit: the
+  ECO stage has no slew repair.
+- Port registers: balanced to the edits' mean, which the new clock wires
+  moved by 12.5 ps.
+- The floorplan check fails on utilisation (58.48% against 57%) after the
+  hold cells.
