@@ -150,9 +150,24 @@ rule items, the most M2 end-of-line keep-outs (12,654), and no open net among
 153,831 signal nets (run 10: 4,489 shorts, 39 items).
 
 The clocks check (port skew and clock slew, ``--only clocks`` in a run of
-its own) was still in its constraint audit after 110 minutes when this
-record was written; its figures are not in, and the clocks row of the
-pending list still carries run 10's.
+its own, started after this record was first written) took 3 h 14 min, most
+of it the constraint audit of both modes::
+
+    fail port_skew/func/SS/clk: 0.062683 ns (at most 0.04715),
+         source.g_bank[1].midway_q[72]_reg/CLK at 0.429, mean 0.3663;
+         3 of 1354 port registers over
+    fail port_skew/func/TT/clk: 0.055594 ns, colloc.ready_q_reg/CLK; 2 over
+    fail port_skew/func/FF/clk: 0.052711 ns, colloc.ready_q_reg/CLK; 2 over
+    fail slew/func/TT: 221.78 ps (at most 60), colloc.ready_q_reg/CLK;
+         3 of 26225 pins over (the same in shift mode)
+
+11 of its 16 items passed. Against run 10 (6 port registers over at SS, worst
+75.2 ps; 31 clock pins over the slew bar, 185 ps at ``colloc.ready_q``), the
+ECO stage's port moves left 3 registers over at SS and 2 at TT and FF, and
+the clock slew misses fell to 3 pins; but ``colloc.ready_q``'s clock pin now
+sees 221.8 ps of slew, more than before. The ECO stage had moved that
+register, 113.5 ps late, onto the net above its leaf buffer (27.0 ps early
+after the move, by the edits' timing).
 
 Open after run 12
 -----------------
@@ -167,6 +182,8 @@ Open after run 12
 - Slew (84 pins at SS) and one hold cell over its capacitance limit: the
   ECO stage has no slew repair.
 - Port registers: balanced to the edits' mean, which the new clock wires
-  moved by 12.5 ps.
+  moved by 12.5 ps; sign-off finds 3 over its port skew bar at SS, and 221.8
+  ps of clock slew at ``colloc.ready_q``, which the ECO stage moved onto the
+  net above its leaf buffer.
 - The floorplan check fails on utilisation (58.48% against 57%) after the
   hold cells.

@@ -45,7 +45,7 @@ east beside their reference-channel pins. The placement density of run 10
 |---|---|---|---|
 | core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 12 (after the ECO stage, one router pass): WNS -84.1 ps, TNS -62.8 ns, 2,747 of 53,510 endpoints; run 11 before the ECO stage: -101.3 ps, -66.1 ns; run 10: -286.5 ps, -314.9 ns, no timing repair | sign-off's timing checks on runs 12 and 11; whole sign-off run, run 10 |
 | hold | at SS and FF | run 12: -43.7 ps at SS (27 endpoints, `rst_n` to `reset_tree[0]`), -48.7 ps at FF (46 endpoints, the scan input of `colloc.ready_q`); run 11 before the ECO stage: -108.2 ps at SS, -101.3 ps at FF, 6,470 and 10,317 endpoints, no hold repair | sign-off's timing checks on runs 12 and 11 |
-| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 12: insertion 282 to 496 ps at SS, late skew 214 ps; 321 of 1,344 port flops more than 30 ps from the mean, worst 61.6 ps; run 11 before the ECO stage: 201, worst 116.3 ps (`colloc.ready_q`); run 10, sign-off: 6 of 1,354 port registers beyond its 47.15 ps bar | extracted runs 12 and 11, own clock report; sign-off, run 10 |
+| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 12: insertion 282 to 496 ps at SS, late skew 214 ps; 321 of 1,344 port flops more than 30 ps from the mean, worst 61.6 ps; run 11 before the ECO stage: 201, worst 116.3 ps (`colloc.ready_q`); sign-off on run 12: 3 of 1,354 port registers beyond its 47.15 ps bar at SS (worst 62.7 ps), 3 clock pins over 60 ps of slew at TT (221.8 ps at `colloc.ready_q`; run 10: 6 port registers, 31 pins) | extracted runs 12 and 11, own clock report; sign-off's clocks check, runs 12 and 10 |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload`, commit 55a2734 |
 | first result beat after last prediction beat | at most 8 cycles | at most 7 (4 + lanes), asserted in every bench run | bench, commit 55a2734 |
 | coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off, run 10 |
@@ -198,7 +198,10 @@ fails unless reset clears them.
   11, `colloc.ready_q`, which stands beside the collocated SRAM, far from the
   rest of the ungated tree). The ECO stage moves port registers towards the
   mean that it reads, but routing the clock nets again moved the mean 12.5 ps
-  earlier, so many of them fall outside again.
+  earlier, so many of them fall outside again. Sign-off's clocks check on run
+  12: 3 port registers over its 47.15 ps bar at SS (2 at TT and FF), and
+  221.8 ps of clock slew at `colloc.ready_q` against 60 ps, after the ECO
+  stage had moved it onto the net above its leaf buffer.
 - The cell count is 2.8 times the planned 47,000, because each lane carries
   the full motion of its merge lists through three stages, and the stage
   registers have load enables.
