@@ -190,8 +190,19 @@ specification, clocks, gating and test):
   input net of the leaf buffer of its own gated net that is nearest the pin.
   The pin loads 25 fF, which a ``BUFx4`` took 115 ps to drive on run 10.
 - The constraints are read again with propagated clocks, so that the port
-  budgets count from the built tree's mean arrival, and the worst 5% of the
-  failing setup endpoints are repaired. Hold is left to the ECO stage.
+  budgets count from the built tree's mean arrival.
+- The scan chains are stitched again (``flow/scan_restitch.tcl``): each keeps
+  its registers and its ends, registers on one leaf net follow each other, and
+  the leaf groups go in bins of 15 ps of early arrival, latest first, so that a
+  shift path runs from a later clock to an earlier one except inside a bin.
+  Measured on run 11's repaired tree with placement parasitics and
+  ``scan_en`` free: scan inputs with less than 5 ps of hold went from 8,419 to
+  791 (from 193.0 to 6.5 ns in all below that margin), for 18% more length
+  between successive flops of a chain (86.3 to 101.8 mm). Bins of 6 ps left
+  536 (3.5 ns) for 28% more length; arrival bins without the leaf groups left
+  5,118 (15 ps bins) and 3,439 (6 ps bins).
+- The worst 5% of the failing setup endpoints are repaired. Hold is left to
+  the ECO stage.
 - Global routing repairs slew and capacitance only: timing repair on the
   global router's parasitics took 80 minutes for setup on run 11 and went at
   about one endpoint a second for hold.

@@ -15,6 +15,16 @@ check_supplies
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# SCAN ORDER
+# The chains were stitched by location before the tree existed. They are stitched again by leaf
+# net and early clock arrival, in bins of 15 ps (scan_restitch.tcl). On run 11's repaired tree,
+# with placement parasitics and scan_en free, 8,419 of the 26,225 scan inputs had less than 5 ps
+# of hold (193.0 ns in all below that margin, worst -113.9 ps); stitched again, 791 (6.5 ns,
+# worst -47.8 ps), for 18% more length between successive flops of a chain (86.3 to 101.8 mm).
+source $flow_dir/scan_restitch.tcl
+restitch_scan_chains 15 1
+estimate_parasitics -placement
 write_db $build_dir/3_1_tree.odb
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
