@@ -138,8 +138,8 @@ $(BUILD_DIR)/4_route.odb: $(BUILD_DIR)/4_route.key
 	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/4_route.log
 
 # Timing repair on the routed block with its extracted parasitics, then its detailed route in a
-# session of its own. Finishing does not read it yet: on run 11, in one session, its router was
-# killed for memory (44 GB on 12 threads, a fifth of the way).
+# session of its own (on run 11, in one session, its router was killed for memory: 44 GB on 12
+# threads, a fifth of the way). Finishing reads the ECO stage's database.
 $(BUILD_DIR)/4_2_eco_edit.odb: $(BUILD_DIR)/4_2_eco_edit.key
 	@mkdir -p $(LOGS)
 	ECO_STEP=edit $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/4_2_eco_edit.log

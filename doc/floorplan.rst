@@ -214,7 +214,9 @@ extraction that the edits are timed on. The edits end with an incremental
 global route of the nets that they touched. A second session then takes
 every signal wire away and routes the block again along those guides, until
 clean unless ``ECO_ROUTE_ITERATIONS`` ends it, and the finishing stage reads
-its database. On run 11 the router first ran in the edits' session and ran out of
+its database. On run 13 it routed clean in eight passes (3 h 44 min on 12
+threads, 38.3 GB at its peak; the first three passes took 53, 73 and 58
+minutes). On run 11 the router first ran in the edits' session and ran out of
 memory (44.3 GB); in a session of its own, with the untouched wires kept, it
 stopped on pins without an access point (DRT-1231) on nets that the edits had
 not touched, and had used 37.7 GB at a fifth of its first pass. Its steps:
