@@ -7,7 +7,8 @@ placement parasitics, after it with propagated clocks. Hold is the worst of
 both corners. Runs 5 and 7 are the RTL of commit dd5c0ac, runs 6 and 8 that
 of commit a7faab4, runs 10 to 12 that of commit 55a2734 (run 11 reused run
 10's placement, run 12 is run 11's routed block through the ECO stage, whose
-router makes one pass over every signal net). Runs 5 to 8 and 10 had no
+router makes one pass over every signal net, and run 13 is run 12's ECO edits
+with that router run to a clean layout). Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
 
@@ -34,4 +35,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 11  global    3      -134.1     -160.3     -126.9    0          n/a    30,232       Run 11
 11  detail    3      -101.3     -66.1      -108.2    n/a        42,416 30,232       Run 11
 12  ECO       3      -84.1      -63.7      -48.7     n/a        43,024 31,702       Run 12
+13  ECO       3      -89.7      -61.6      -43.5     n/a        0      31,702       Run 13
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

@@ -25,26 +25,26 @@ SRAM clock pins from stronger buffers. Run 12 (`runs/r12-eco.rst`) took run
 11's routed block through the ECO stage (useful skew at clock gates, port
 registers towards the mean arrival, hold in two passes, setup) and one
 router pass over every signal net, and the finishing stage now reads that
-database. Sign-off's timing checks read -84.1 ps of setup (TNS -62.8 ns) and
--48.7 ps of hold on 17 to 46 endpoints a corner, against -101.3 ps and
--108.2 ps on thousands of endpoints before the ECO stage, and 84 pins over
-the slew limit; the router's single pass again left about 43,000
-violations, and its second pass is too slow for a session (below).
+database. Run 13 (`runs/r13-clean-route.rst`) routed run 12's ECO edits to a
+clean layout: eight router passes in 3 h 44 min. Sign-off's routing, DRC and
+LVS checks pass on it. What stays open is timing: setup -89.7 ps at SS (TNS -60.2 ns), hold -43.5 ps on 20 to 31 endpoints a
+corner, 69 pins over the slew limit at SS, and the
+port skew and clock slew that the clocks check found on run 12.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
-The picture is the routed layout of run 12 without the supply mesh: the
+The picture is the routed layout of run 13 without the supply mesh: the
 source and motion banks along the north edge in the west half, with their
 pins facing east, the collocated bank below them, and the three lanes to the
 east beside their reference-channel pins. The placement density of run 10
-(which runs 11 and 12 reused) is in `runs/mrg_place.png`.
+(which runs 11 to 13 reused) is in `runs/mrg_place.png`.
 
 ## Targets and measured results
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 12 (after the ECO stage, one router pass): WNS -84.1 ps, TNS -62.8 ns, 2,747 of 53,510 endpoints; run 11 before the ECO stage: -101.3 ps, -66.1 ns; run 10: -286.5 ps, -314.9 ns, no timing repair | sign-off's timing checks on runs 12 and 11; whole sign-off run, run 10 |
-| hold | at SS and FF | run 12: -43.7 ps at SS (27 endpoints, `rst_n` to `reset_tree[0]`), -48.7 ps at FF (46 endpoints, the scan input of `colloc.ready_q`); run 11 before the ECO stage: -108.2 ps at SS, -101.3 ps at FF, 6,470 and 10,317 endpoints, no hold repair | sign-off's timing checks on runs 12 and 11 |
+| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 13 (run 12's ECO edits, routed clean): WNS -89.7 ps, TNS -60.2 ns, 2,680 of 53,510 endpoints; run 12 (one router pass): -84.1 ps, -62.8 ns; run 11 before the ECO stage: -101.3 ps, -66.1 ns; run 10: -286.5 ps, -314.9 ns, no timing repair | sign-off's timing checks on runs 13, 12 and 11; whole sign-off run, run 10 |
+| hold | at SS and FF | run 13: -41.3 ps at SS (30 endpoints, `rst_n` to `reset_tree[0]`), -43.5 ps at FF (31 endpoints, the scan input of `colloc.ready_q`); run 12: -43.7 and -48.7 ps; run 11 before the ECO stage: -108.2 ps at SS, -101.3 ps at FF, 6,470 and 10,317 endpoints, no hold repair | sign-off's timing checks on runs 13, 12 and 11 |
 | clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 12: insertion 282 to 496 ps at SS, late skew 214 ps; 321 of 1,344 port flops more than 30 ps from the mean, worst 61.6 ps; run 11 before the ECO stage: 201, worst 116.3 ps (`colloc.ready_q`); sign-off on run 12: 3 of 1,354 port registers beyond its 47.15 ps bar at SS (worst 62.7 ps), 3 clock pins over 60 ps of slew at TT (221.8 ps at `colloc.ready_q`; run 10: 6 port registers, 31 pins) | extracted runs 12 and 11, own clock report; sign-off's clocks check, runs 12 and 10 |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload`, commit 55a2734 |
 | first result beat after last prediction beat | at most 8 cycles | at most 7 (4 + lanes), asserted in every bench run | bench, commit 55a2734 |
@@ -59,7 +59,7 @@ east beside their reference-channel pins. The placement density of run 10
 | scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through, the hold cells on the scan paths included | own check, run 12 final netlist |
 | four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 12 final netlist |
 | static IR drop | 3% per rail | 0.53% on VDD, 0.62% on VSS | sign-off, run 10 |
-| routing, DRC, LVS | clean | 43,024 router violations after the ECO stage's one pass (run 12), 42,416 after one pass (run 11); run 12, sign-off's routing check: 4,516 shorts, 36 rule items, no open net; run 10: 43,036 after one pass, 4,489 shorts; DRC fails 21 rules on the sampled windows; LVS 1,896 shorts; run 12: LVS 1,898 shorts | runs 10 to 12 |
+| routing, DRC, LVS | clean | run 13 (run 12's ECO edits, router to clean in eight passes): sign-off's routing check 0 shorts, 0 rule violations, no open net; LVS 0 shorts, 0 opens; DRC: the kit's deck found nothing that sign-off judges on 116 of the die's 580 windows, which sign-off samples (69,411 markers lie in 19 rules that it does not judge); runs 10 to 12, one router pass each, left about 43,000 violations | sign-off's routing, lvs and drc checks, run 13 |
 
 The lock sets `cells` to 94,000, twice the planned 47,000, so the sign-off
 size bar is 141,000; the requirement's figure of about 47,000 is not met
@@ -126,7 +126,10 @@ signal net. `SKIP_REPAIR=1` takes the tree to routing without timing repair
 (`ROUTE_ITERATIONS=0`), whose wires the ECO stage's extraction times; the
 ECO stage then routes every signal net again, until clean unless
 `ECO_ROUTE_ITERATIONS` ends it (run 12: `ECO_ROUTE_ITERATIONS=0`, one pass,
-which is not for sign-off).
+which is not for sign-off; run 13: `ECO_ROUTE_ITERATIONS=20`, clean after
+eight passes, 3 h 56 min for the session, 38.3 GB at its peak). The tree
+stage stitches the scan chains again by leaf net and clock arrival since
+run 13; no run has been built with that yet.
 
 `make ci` runs `signoff run signoff/mrg.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement (which fails on an
@@ -166,33 +169,44 @@ fails unless reset clears them.
 ## Open
 
 - Timing: setup repair after the tree took the extracted setup from -286.5
-  (run 10) to -101.3 ps (run 11), and the ECO stage to -84.1 ps (run 12). The
+  (run 10) to -101.3 ps (run 11), and the ECO stage to -84.1 ps (run 12;
+  -89.7 ps once routed clean, run 13). The
   ECO's own estimate read -29.5 ps: it times its edits on the old wires and
   the new cells' nets without wires, and every net is routed again after it.
   The worst paths end in the history table's registers. Its hold cells (14,204
   in two passes, +4.9% area) sit partly on paths with little setup to spare,
   the motion banks' address inputs among them, which the setup repair after
   them has to win back.
-- Hold: -48.7 ps after the ECO stage (run 12; -108.2 ps before), worst at the
+- Hold: -43.5 ps after the ECO stage (run 13; run 12 -48.7 ps, -108.2 ps
+  before the ECO stage), worst at the
   scan input of `colloc.ready_q`, then `reset_tree[0]` (-26.8 ps). The worst
   hold endpoints before the ECO stage were scan inputs, where one register's
   output feeds the next directly, so their misses come from clock skew
   between the two (the tree's late skew is 214 ps); the hold cells' area is
-  the cost of that skew.
+  the cost of that skew. On run 12, 10,356 of the ECO stage's 14,204 hold
+  cells lie on scan paths. The tree stage now stitches the chains again by
+  leaf net and clock arrival (after run 13, which was built before it): on
+  run 11's tree with placement parasitics, scan inputs below 5 ps of hold
+  fell from 8,419 to 791, and a hold repair there inserted 6,072 cells and
+  met its margin, but took setup from -93.1 to -166.4 ps. No run has yet
+  been built with it.
 - Detailed routing: one pass leaves about 43,000 violations (runs 7, 10, 11
-  and 12), most of them end-of-line keep-outs and shorts on M2 at pin access.
-  On run 12 the second pass ran slower than the first (40% in 33 minutes, at
-  32,498 violations and 36.4 GB), so a run to clean does not fit in one
-  working session with this many cells (161,364 instances after the ECO
-  stage, 59% of the core with the SRAMs). No layout has been routed clean, so
-  DRC and LVS fail.
-- Floorplan check on the routed block: fails on run 12 with 58.48% utilisation
-  against its bar of 53% plus 4 points (run 10's routed block passed). The
-  ECO stage's hold cells took the area up by 4.9%.
-- Slew: 84 pins over the limit at SS on run 12 (48 on run 11 before the ECO
-  stage, 237 on run 10 without repair), worst 0.51 ns against 0.32 on the
-  same pin each time; one ECO hold cell drives 24.5 fF against its 23.0 fF
-  limit. The ECO stage repairs timing, not slew.
+  and 12). Run to clean (run 13), the router needed eight passes and 3 h 44
+  min on 12 threads (53, 73, 58 and 33 minutes for the first four, down to
+  208 violations, then minutes), so a layout change after the ECO edits costs
+  about four hours of routing. After the third pass, M3 shorts and spacing
+  misses (1,795 of 5,298) and M2 end-of-line keep-outs (1,485) led; in run
+  12's first-pass report, 3,569 of the 4,302 M3 shorts and spacing misses
+  were against the supply, in columns under the M9 straps, where every rail
+  carries a via stack from M2 to M9.
+- Floorplan check on the routed block: fails on runs 12 and 13 with 58.48%
+  utilisation against its bar of 53% plus 4 points (run 10's routed block
+  passed). The ECO stage's hold cells took the area up by 4.9%.
+- Slew: 69 pins over the limit at SS on run 13 and 84 on run 12 (48 on run
+  11 before the ECO stage, 237 on run 10 without repair), worst 0.50 ns
+  against 0.32, with `_221008_/B` among the worst each time; one ECO hold
+  cell drives 24.9 fF against its 23.0 fF limit. The ECO stage repairs
+  timing, not slew.
 - Port flops: 321 of 1,344 lie more than 30 ps from the mean clock arrival on
   run 12's routed block (201 on run 11), the worst 61.6 ps (116.3 ps on run
   11, `colloc.ready_q`, which stands beside the collocated SRAM, far from the
