@@ -6,9 +6,9 @@ SDC ?= flow/$(BLOCK)/func.sdc
 IMAGE ?= runs/$(BLOCK)_place.png
 SKIP_REPAIR ?= 0
 # A number ends the detailed router after that many passes (0 is one); empty, it runs until clean.
-# The routing stage's one pass gives the wires whose extraction the ECO stage times; that stage
-# then routes every signal net again, until clean unless ECO_ROUTE_ITERATIONS is set.
-ROUTE_ITERATIONS ?= 0
+# The ECO stage keeps the routed wires of the nets that its edits leave alone, so the routing
+# stage runs until clean.
+ROUTE_ITERATIONS ?=
 ECO_ROUTE_ITERATIONS ?=
 
 export BLOCK THREADS BUILD_DIR NETLIST SDC IMAGE SKIP_REPAIR ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS

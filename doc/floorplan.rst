@@ -201,25 +201,28 @@ specification, clocks, gating and test):
   between successive flops of a chain (86.3 to 101.8 mm). Bins of 6 ps left
   536 (3.5 ns) for 28% more length; arrival bins without the leaf groups left
   5,118 (15 ps bins) and 3,439 (6 ps bins).
-- The worst 5% of the failing setup endpoints are repaired. Hold is left to
-  the ECO stage.
+- The worst 5% of the failing setup endpoints are repaired. Hold is then
+  repaired once (5 ps margin, ``scan_en`` free, the kit's hold cells allowed),
+  where a cell leaves setup its 10 ps margin, so that the router draws the
+  hold cells with the rest of the block. Allowed to break setup on run 11's
+  restitched tree, the same repair took setup from -93.1 to -166.4 ps.
 - Global routing repairs slew and capacitance only: timing repair on the
   global router's parasitics took 80 minutes for setup on run 11 and went at
   about one endpoint a second for hold.
 
 The ECO stage (``flow/eco.tcl`` with ``flow/mrg/eco.tcl``) works on the routed
 block with its extracted parasitics, read for both corners. The routing
-stage's router makes one pass (``ROUTE_ITERATIONS=0``): its wires serve the
-extraction that the edits are timed on. The edits end with an incremental
-global route of the nets that they touched. A second session then takes
-every signal wire away and routes the block again along those guides, until
-clean unless ``ECO_ROUTE_ITERATIONS`` ends it, and the finishing stage reads
-its database. On run 13 it routed clean in eight passes (3 h 44 min on 12
-threads, 38.3 GB at its peak; the first three passes took 53, 73 and 58
-minutes). On run 11 the router first ran in the edits' session and ran out of
-memory (44.3 GB); in a session of its own, with the untouched wires kept, it
-stopped on pins without an access point (DRT-1231) on nets that the edits had
-not touched, and had used 37.7 GB at a fifth of its first pass. Its steps:
+stage's router runs until clean. The edits end with an incremental global
+route of the nets that they touched: every net on a new or resized cell and
+every net whose pins changed (a moved clock pin, a pin swap). A second
+session routes those nets in detail and keeps every other wire. Where the
+router stops on a pin without an access point (DRT-1231), the net on that pin
+loses its wire too and the route starts again, at most three times. Runs 12
+and 13 took every signal wire away instead and routed the block again: on run
+13 that took eight passes (3 h 44 min on 12 threads, 38.3 GB at its peak).
+On run 11, with 14,000 new cells over a router pass that had left 42,416
+violations, the kept wires stopped the router on DRT-1231 and it had used
+37.7 GB at a fifth of its first pass. Its steps:
 
 - A clock gate whose enable misses setup is clocked later through ``BUFx2``
   cells on its clock pin, by the smallest of the enable's miss, the setup slack
@@ -227,9 +230,14 @@ not touched, and had used 37.7 GB at a fifth of its first pass. Its steps:
   SRAM inputs, each less 15 ps.
 - A port register more than 25 ps from the mean arrival moves towards it: a late
   one onto the net above its leaf buffer, an early one behind ``BUFx2`` cells.
+- A late port register moves only where its clock pin lies within 20 um of a
+  pin of the net above its leaf, since the timer does not see the wire that
+  the move adds (run 12 moved ``colloc.ready_q``, and sign-off read 221.8 ps
+  of slew at its clock pin).
 - Hold (5 ps margin, with ``scan_en`` free so that shift paths are buffered
   too, and with the kit's hold cells allowed) is repaired in up to three
-  passes, while each takes a tenth or more off the total, and then setup.
+  passes, while each takes a tenth or more off the total, and then setup, and
+  then slew and capacitance.
 
 Checks
 ------

@@ -47,9 +47,19 @@ if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_share -verbose
   detailed_placement
 
-  # Hold is repaired once, in the ECO stage on the extracted parasitics: a pass here over the
-  # 22,742 endpoints below a 15 ps margin was stopped unfinished after 45 minutes on run 10's
-  # tree, and routing changes the wires that it balanced.
+  # HOLD REPAIR
+  # Hold is repaired here once the chains follow the tree, so that the router draws the hold
+  # cells with the rest and the ECO stage is left a few endpoints. On run 11's tree, stitched
+  # again, a pass found 5,571 endpoints and took 24 minutes on 2 threads; allowed to break
+  # setup, it took setup from -93.1 to -166.4 ps, so here a cell goes in only where setup
+  # keeps its margin. The kit's hold cells and scan_en are freed for this repair only, as in
+  # the ECO stage.
+  set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $hold_cells
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5 -setup_margin $setup_margin -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $hold_cells
 }
 
 detailed_placement

@@ -9,28 +9,44 @@ source $flow_dir/reports.tcl
 set step $::env(ECO_STEP)
 if {$step eq "route"} {
   load_database $build_dir/4_2_eco_edit.odb
-
-  # Every signal wire is taken away and routed again along the guides of the incremental global
-  # route. On run 11, with the untouched wires kept, the router's first pass stopped on pins
-  # without an access point (DRT-1231) on nets that the edits had not touched, and its memory
-  # reached 37.7 GB at a fifth of the pass, against 18.1 GB for the same fifth of the first route.
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "$destroyed signal wires taken away"
+  set block [ord::get_db_block]
 
   # DETAILED ROUTE
-  # ECO_ROUTE_ITERATIONS ends it after that many passes, as ROUTE_ITERATIONS does the routing
-  # stage's; empty, it runs until clean.
+  # The wires of untouched nets stay. The router can stop on a pin without an access point
+  # (DRT-1231) on a net that the edits did not touch, next to a moved or new cell: that net's
+  # wire is taken away too and the route starts again, at most three times.
   set iterations {}
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
     set iterations [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   }
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -save_guide_updates {*}$iterations -verbose 1
+  # The error itself carries only its number, so each attempt's messages go to a file as well.
+  for {set attempt 0} {1} {incr attempt} {
+    set route_log $build_dir/reports/eco_route_$attempt.log
+    if {![catch {
+      tee -file $route_log [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+        -save_guide_updates {*}$iterations -verbose 1]
+    } message]} {
+      break
+    }
+    set channel [open $route_log]
+    set lines [lsearch -all -inline [split [read $channel] "\n"] *DRT-1231*]
+    close $channel
+    if {$attempt >= 3 || [llength $lines] == 0} {
+      error "detailed route: $message"
+    }
+    set cleared 0
+    foreach word [regsub -all {[(){},;]} [join $lines " "] " "] {
+      set iterm [$block findITerm [string trimright $word .]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        puts "wire of [[$iterm getNet] getName] taken away after DRT-1231 at $word"
+        incr cleared
+      }
+    }
+    if {$cleared == 0} {
+      error "no routed net found in: [join $lines]"
+    }
+  }
   check_supplies
   write_db $build_dir/4_2_eco.odb
   exit
@@ -51,10 +67,27 @@ foreach corner {slow fast} {
 report_stage
 
 # EDITS
+# Each signal net's pins are listed before the edits, so that a net whose pins change (a moved
+# clock pin, a pin swap, loads handed to a clone) is routed again even where no cell on it is
+# new or resized: its old wire would still reach a pin that now belongs to another net.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
 set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 global_route -start_incremental
 source $flow_dir/$block_name/eco.tcl
@@ -78,7 +111,7 @@ foreach inst $locked {
 check_placement -verbose
 puts "[llength $changed] cells added or resized"
 
-# The wires of every net on a changed cell are routed again
+# The wires of every net on a changed cell, and of every net whose pins changed, are routed again
 set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -89,7 +122,17 @@ foreach inst $changed {
     }
   }
 }
-puts "$rerouted nets to route again"
+set repinned 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || ![dict exists $pins_before [$net getName]]} {
+    continue
+  }
+  if {[dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr repinned
+  }
+}
+puts "$rerouted nets on changed cells and $repinned nets with changed pins to route again"
 global_route -end_incremental
 check_supplies
 

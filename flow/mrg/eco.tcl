@@ -109,6 +109,7 @@ puts "$skewed clock gates moved later"
 # of a net do not see a pin moved onto it, so each such net takes at most four registers.
 set port_window 25
 set moves_per_net 4
+set port_reach 20.0
 set moved_onto {}
 source $flow_dir/clock_report.tcl
 # Only clk's port registers: csr_clk's have a budget of their own and met it on runs 10 and 11.
@@ -142,6 +143,22 @@ foreach name [dict keys $port_registers] {
     }
     set parent [[$driver findITerm A] getNet]
     if {[dict exists $moved_onto [$parent getName]] && [dict get $moved_onto [$parent getName]] >= $moves_per_net} {
+      continue
+    }
+    # The timer cannot see the wire that the move adds, so a register far from every pin of the
+    # net above stays: run 12 moved colloc.ready_q, which stands alone beside its SRAM, and
+    # sign-off read 221.8 ps of slew at its clock pin.
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach other [$parent getITerms] {
+      lassign [$other getAvgXY] found other_x other_y
+      set distance [ord::dbu_to_microns [expr {abs($x - $other_x) + abs($y - $other_y)}]]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq "" || $nearest > $port_reach} {
+      puts [format "%s: %.1f ps from the mean, %s um from the net above its leaf, left" $name $offset $nearest]
       continue
     }
     $iterm disconnect
@@ -201,3 +218,8 @@ set_dont_use $hold_cells
 
 # SETUP
 repair_timing -setup -setup_margin 0 -repair_tns 20 -verbose
+
+# SLEW AND CAPACITANCE
+# The global routing stage repairs them on its own estimate. On run 13 the extracted block had
+# 69 pins over the slew limit at SS and one hold cell over its capacitance limit.
+repair_design
