@@ -123,8 +123,9 @@ Each check ran in a run of its own (``signoff run signoff/mrg.toml --only
   against 84, ``_221008_/B`` again among the worst; the same hold cell over its
   capacitance limit.
 - clocks: started beside the others; its constraint audit takes about three
-  hours, and it had not ended when this record was written. The clocks row
-  of the pending list carries run 12's figures.
+  hours, and it had not ended when this record was written. Its result was
+  lost with the build folder before it was read, so the clocks row of the
+  pending list carries run 12's figures.
 
 Sign-off now passes routing, DRC and LVS on this layout. Slack, electrical
 and clocks stay open, as does the size row (planned cells).
