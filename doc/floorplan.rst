@@ -203,9 +203,13 @@ specification, clocks, gating and test):
   5,118 (15 ps bins) and 3,439 (6 ps bins).
 - The worst 5% of the failing setup endpoints are repaired. Hold is then
   repaired once (5 ps margin, ``scan_en`` free, the kit's hold cells allowed),
-  where a cell leaves setup its 10 ps margin, so that the router draws the
-  hold cells with the rest of the block. Allowed to break setup on run 11's
-  restitched tree, the same repair took setup from -93.1 to -166.4 ps.
+  so that the router draws the hold cells with the rest of the block. The
+  resizer is not given leave to break setup, but it then only keeps the
+  block's worst slack from getting worse: on run 14 the worst setup slack
+  stayed at -61.6 ps while the total went from -31.0 to -40.2 ns, and hold
+  cells of about 105 ps at SS stand on failing paths into the history table
+  and the result entries. With that leave, on run 11's restitched tree, the
+  worst slack went from -93.1 to -166.4 ps.
 - Global routing repairs slew and capacitance only: timing repair on the
   global router's parasitics took 80 minutes for setup on run 11 and went at
   about one endpoint a second for hold.

@@ -49,11 +49,12 @@ if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
 
   # HOLD REPAIR
   # Hold is repaired here once the chains follow the tree, so that the router draws the hold
-  # cells with the rest and the ECO stage is left a few endpoints. On run 11's tree, stitched
-  # again, a pass found 5,571 endpoints and took 24 minutes on 2 threads; allowed to break
-  # setup, it took setup from -93.1 to -166.4 ps, so here a cell goes in only where setup
-  # keeps its margin. The kit's hold cells and scan_en are freed for this repair only, as in
-  # the ECO stage.
+  # cells with the rest and the ECO stage is left a few endpoints. Allowed to break setup on
+  # run 11's restitched tree, the repair took the worst setup slack from -93.1 to -166.4 ps.
+  # Without that leave the resizer backs a cell out only where the block's worst slack falls
+  # below the margin, so a failing path other than the worst can still take one: on run 14
+  # the worst slack stayed at -61.6 ps and the total went from -31.0 to -40.2 ns. The kit's
+  # hold cells and scan_en are freed for this repair only, as in the ECO stage.
   set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $hold_cells
   unset_case_analysis [get_ports scan_en]

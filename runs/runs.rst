@@ -5,10 +5,11 @@ Each row is one run of the flow, newest last. Slack is at SS with the
 functional constraints; before the clock tree it is with ideal clocks and
 placement parasitics, after it with propagated clocks. Hold is the worst of
 both corners. Runs 5 and 7 are the RTL of commit dd5c0ac, runs 6 and 8 that
-of commit a7faab4, runs 10 to 12 that of commit 55a2734 (run 11 reused run
+of commit a7faab4, runs 10 to 14 that of commit 55a2734 (run 11 reused run
 10's placement, run 12 is run 11's routed block through the ECO stage, whose
 router makes one pass over every signal net, and run 13 is run 12's ECO edits
-with that router run to a clean layout). Runs 5 to 8 and 10 had no
+with that router run to a clean layout; run 14 is that RTL built again from
+synthesis, with hold repaired at the tree). Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
 
@@ -36,4 +37,7 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 11  detail    3      -101.3     -66.1      -108.2    n/a        42,416 30,232       Run 11
 12  ECO       3      -84.1      -63.7      -48.7     n/a        43,024 31,702       Run 12
 13  ECO       3      -89.7      -61.6      -43.5     n/a        0      31,702       Run 13
+14  place     3      -60.5      -12.8      not run   2 (M6)     n/a    29,495       Run 14
+14  tree      3      -61.6      -40.2      -10.8     n/a        n/a    30,881       Run 14
+14  global    3      -120.0     -152.1     -37.2     0          n/a    30,907       Run 14
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

@@ -1,0 +1,82 @@
+Run 14: the restitched chains and hold repair before routing
+============================================================
+
+Run 14 rebuilds the block from synthesis (the frozen RTL of commit 55a2734)
+on a new machine, whose build folder started empty, with the tree stage as it
+now stands: the scan chains stitched again by leaf net and clock arrival, the
+setup repair of run 11, and then a hold repair that may not break setup's
+margin. The routing stage's router runs until clean. All stages ran on 12
+threads::
+
+    make route THREADS=12 SKIP_REPAIR=0 ROUTE_ITERATIONS=
+
+Synthesis and placement
+-----------------------
+
+Synthesis (2.5 minutes), the floorplan and placement gave what they gave for
+run 10: 132,345 cells at synthesis, 29,495 um2 (55%) after placement, WNS
+-60.5 ps and TNS -12.8 ns with ideal clocks, and the same placement picture
+(``runs/mrg_place.png`` came out byte for byte the same). Global placement
+took 30 minutes.
+
+Clock tree
+----------
+
+The stage took 50 minutes: 5 for the tree and the restitch, 18 for setup
+repair and 24 for hold repair. The restitch changed 24,911 nets in 16
+chains (4 to 6 arrival bins a chain, one for the ``csr_clk`` chain)::
+
+    before repair       worst slack max -213.3, min -121.3
+    setup repair        291 of 5,839 endpoints (5%): 1,557 resized, 37 buffers,
+                        9 clones, 35 pin swaps; -61.5 ps, 2,545 endpoints
+    hold repair         5,746 endpoints (scan_en free) from -124.9 ps and
+                        -104.7 ns to -42.6 ps and -0.30 ns; worst left
+                        motion.write_q[136]'s scan enable
+    end of stage        30,881 um2 (57%), setup -61.6 ps (TNS -40.2 ns),
+                        hold -10.8 ps in the functional mode
+    Clock clk: 26161 flops, late insertion 314.3 to 504.4 ps (mean 404.5),
+               early 167.1 to 276.3 ps, late skew 190.1 ps
+    Clock clk: 1344 port flops, worst 99.8 ps from the mean, 303 beyond 30 ps
+
+Hold repair was not to break setup's 10 ps margin, and the worst slack indeed
+stayed where setup repair had left it (-61.5 to -61.6 ps), but the total went
+from -31.0 to -40.2 ns. A read of the stage's database with placement
+parasitics (a probe, 2 threads) found ``HB4xp67`` cells of 105 to 108 ps at
+SS on the trunks of failing paths: after ``motion.write_q[80]`` on its way to
+the history table's compare (-61.6 ps) and after a lane's ``sad_unit.sad[5]``
+on its way to the result entries (-53.1 ps). The failing endpoints by group:
+
+========================================= ========= ========= =========
+registers                                 endpoints worst (ps) total (ns)
+========================================= ========= ========= =========
+``g_lane[*].lane_unit.ranker.held``       989       -47.8     -16.3
+``history_table.table_q``                 352       -61.6     -11.1
+``g_lane[*].lane_unit.result_entry``      696       -53.1     -10.3
+``g_lane[*].lane_unit.sad_unit.first_total`` 73     -49.4     -1.9
+others                                    85        -67.2     -0.8
+========================================= ========= ========= =========
+
+The resizer's hold repair, without leave to break setup, keeps a hold cell
+unless the block's worst setup slack falls below the margin and gets worse;
+the setup slack it compares with the cell's delay beforehand is the best of
+the loads that the cell takes over. Once the block fails setup, a hold cell
+may therefore go onto any failing path that is not the worst, up to the worst
+slack, which is what the history table's registers show. This was read in
+the resizer's source (a public copy, not necessarily the installed version)
+and fits the figures above; it was not traced in a run.
+
+The worst single endpoint is the source banks' gate enable (-67.2 ps in the
+probe's session), which the ECO stage's useful skew moves. Against run 11's
+tree (setup -70.4 ps, TNS -36.8 ns, hold -123.1 ps, port flops worst 86.0 ps,
+250 beyond 30 ps), setup is 8.8 ps better and hold repaired, for 672 um2 more
+area and a total 3.4 ns worse.
+
+Global routing
+--------------
+
+Global routing took 6.5 minutes and ended without overflow after nine extra
+rounds (M2 at 51.6%, M3 at 43.2% of their reduced resources, 1,318,461 um),
+at -99.9 ps setup and -25.2 ps hold in the functional mode. Slew repair then
+inserted 157 buffers on 76 nets. At the end of the stage: 30,907 um2 (57%),
+setup -120.0 ps, TNS -152.1 ns, hold -37.2 ps, against run 11's -134.1 ps,
+-160.3 ns and -126.9 ps.
