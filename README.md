@@ -29,7 +29,11 @@ database. Run 13 (`runs/r13-clean-route.rst`) routed run 12's ECO edits to a
 clean layout: eight router passes in 3 h 44 min. Sign-off's routing, DRC and
 LVS checks pass on it. What stays open is timing: setup -89.7 ps at SS (TNS -60.2 ns), hold -43.5 ps on 20 to 31 endpoints a
 corner, 69 pins over the slew limit at SS, and the
-port skew and clock slew that the clocks check found on run 12.
+port skew and clock slew that the clocks check found on run 12. Run 14
+(`runs/r14-hold-before-route.rst`) builds the same RTL again from synthesis
+with the scan chains stitched again after the tree and hold repaired there:
+at global route it reads -120.0 ps of setup and -37.2 ps of hold (run 11:
+-134.1 and -126.9 ps); it has not been through the ECO stage or sign-off.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
@@ -122,14 +126,15 @@ thread) and the routing check. Run 11's stages after placement took 24 min
 (tree), 17 min (global routing) and 59 min (one router pass); run 12's ECO
 stage took 46 min for its edits and 58 min for one router pass over every
 signal net. `SKIP_REPAIR=1` takes the tree to routing without timing repair
-(run 10). The routing stage's router makes one pass by default
-(`ROUTE_ITERATIONS=0`), whose wires the ECO stage's extraction times; the
-ECO stage then routes every signal net again, until clean unless
-`ECO_ROUTE_ITERATIONS` ends it (run 12: `ECO_ROUTE_ITERATIONS=0`, one pass,
-which is not for sign-off; run 13: `ECO_ROUTE_ITERATIONS=20`, clean after
-eight passes, 3 h 56 min for the session, 38.3 GB at its peak). The tree
-stage stitches the scan chains again by leaf net and clock arrival since
-run 13; no run has been built with that yet.
+(run 10). The tree stage stitches the scan chains again by leaf net and
+clock arrival and repairs hold as well as setup (run 14: 50 min). The
+routing stage's router runs until clean unless `ROUTE_ITERATIONS` ends it
+(run 14: the first pass took 70.5 min and left 42,844 violations). The ECO
+stage keeps the wires of the nets that its edits leave alone and routes the
+rest until clean unless `ECO_ROUTE_ITERATIONS` ends it; no run has been
+through that version of it yet. Runs 11 to 13 routed one pass before the ECO
+stage and then took every wire away after it: run 13 needed eight passes,
+3 h 56 min for the session and 38.3 GB at its peak.
 
 `make ci` runs `signoff run signoff/mrg.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement (which fails on an
@@ -188,8 +193,15 @@ fails unless reset clears them.
   leaf net and clock arrival (after run 13, which was built before it): on
   run 11's tree with placement parasitics, scan inputs below 5 ps of hold
   fell from 8,419 to 791, and a hold repair there inserted 6,072 cells and
-  met its margin, but took setup from -93.1 to -166.4 ps. No run has yet
-  been built with it.
+  met its margin, but took setup from -93.1 to -166.4 ps. Run 14 was built
+  with the restitch and a hold repair at the tree that keeps the worst setup
+  slack: hold went from -124.9 ps (5,746 endpoints, `scan_en` free) to
+  -42.6 ps, and -37.2 ps at global route.
+- The resizer's hold repair without leave to break setup guards only the
+  block's worst setup slack. On run 14's tree it put hold cells of about
+  105 ps at SS on failing paths into the history table and the result
+  entries, and took the setup total from -31.0 to -40.2 ns at an unchanged
+  worst slack (-61.6 ps).
 - Detailed routing: one pass leaves about 43,000 violations (runs 7, 10, 11
   and 12). Run to clean (run 13), the router needed eight passes and 3 h 44
   min on 12 threads (53, 73, 58 and 33 minutes for the first four, down to
