@@ -71,6 +71,21 @@ tree (setup -70.4 ps, TNS -36.8 ns, hold -123.1 ps, port flops worst 86.0 ps,
 250 beyond 30 ps), setup is 8.8 ps better and hold repaired, for 672 um2 more
 area and a total 3.4 ns worse.
 
+A second probe on the stage's database (2 threads, placement parasitics)
+tried the ECO stage's useful skew at clock gates there, after hold repair:
+four list builder entry gates moved 25 to 41 ps later and met setup at their
+enables, the source banks' gate stayed as built (8.3 ps of hold at its
+branch), the total went from -40.26 to -40.20 ns at the same worst slack,
+and the total of hold with ``scan_en`` free from -0.25 to -0.49 ns. Too
+little to move the step into the tree stage. The same probe then repaired
+setup again (worst 5%, 10 ps margin) on top of the tree's hold repair: the
+setup total went from -40.2 to -4.2 ns at a worst slack of -66.5 ps, for 4
+um2, but hold went from -10.8 to -51.1 ps in the functional mode (total with
+``scan_en`` free from -0.25 to -0.66 ns), and the repair took about two and a
+half hours on 2 threads. A first try of the probe that
+legalised without ``optimize_mirroring`` afterwards read -69.6 ps and -46.1 ns
+instead, from 1.6% more placed wire.
+
 Global routing
 --------------
 
@@ -80,3 +95,35 @@ at -99.9 ps setup and -25.2 ps hold in the functional mode. Slew repair then
 inserted 157 buffers on 76 nets. At the end of the stage: 30,907 um2 (57%),
 setup -120.0 ps, TNS -152.1 ns, hold -37.2 ps, against run 11's -134.1 ps,
 -160.3 ns and -126.9 ps.
+
+Detailed routing
+----------------
+
+Pin access took 10 minutes. The router then ran until clean, on 12 threads:
+
+==== ======= ========== =========
+pass minutes violations peak (GB)
+==== ======= ========== =========
+0    70.5    42,844     33.6
+1    90.0    6,965      36.8
+2    62.5    5,383      36.8
+==== ======= ========== =========
+
+The router was still running when this record was written (run 13 went from
+5,298 violations after its third pass to none in five more passes and 40
+minutes).
+
+After the first pass, as on runs 10 to 13, most violations were M2
+end-of-line keep-outs (12,990) and M2 and M3 rechecks, shorts and spacing
+misses; the first pass's wires came to 1,067,871 um. The hold cells that now
+go in before routing left the first pass where run 13's first pass over
+run 12's ECO edits had been (43,024), while the first two passes took 20 and
+17 minutes longer. After the second pass::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    132      0     32      0
+    EOL                  0    456      0     51      0     49      0      5
+    Metal Spacing       68    103      0    750      0     61      0     13
+    Recheck              6    580      0    433      0     49      0      0
+    Short                0    206      1   1319      0     11      0      0
+    eolKeepOut           0   2238      0    176      0    189      0     18
