@@ -107,11 +107,30 @@ pass minutes violations peak (GB)
 0    70.5    42,844     33.6
 1    90.0    6,965      36.8
 2    62.5    5,383      36.8
+3    33.9    207        36.8
+4    4.1     19         36.8
+5    0.7     5          36.8
+6    0.7     5          36.8
+7    4.6     0          36.8
 ==== ======= ========== =========
 
-The router was still running when this record was written (run 13 went from
-5,298 violations after its third pass to none in five more passes and 40
-minutes).
+The router reached no violation after eight passes, 4 h 27 min in all with
+pin access (run 13, over run 12's ECO edits: eight passes, 3 h 44 min).
+Total wire length 1,063,898 um (M2 193,046, M3 331,434, M4 308,485, M5
+109,514, M6 107,893, M7 13,524), 1,536,808 vias.
+
+The ECO stage's edit session, which followed, read the routed block with its
+extracted parasitics at both corners before any edit::
+
+    Design area 30907 um^2 57% utilization.
+    worst slack max -94.6
+    worst slack min -54.2
+    tns max -68007.5
+
+Against run 11's routed block before the ECO stage (-101.3 ps, -66.1 ns,
+hold -108.2 ps), setup is 6.7 ps better, its total 1.9 ns worse, and hold
+54.0 ps better. The ECO stage's edits and route, finishing and sign-off had
+not run when this record was written.
 
 After the first pass, as on runs 10 to 13, most violations were M2
 end-of-line keep-outs (12,990) and M2 and M3 rechecks, shorts and spacing

@@ -40,4 +40,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 14  place     3      -60.5      -12.8      not run   2 (M6)     n/a    29,495       Run 14
 14  tree      3      -61.6      -40.2      -10.8     n/a        n/a    30,881       Run 14
 14  global    3      -120.0     -152.1     -37.2     0          n/a    30,907       Run 14
+14  detail    3      -94.6      -68.0      -54.2     n/a        0      30,907       Run 14
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

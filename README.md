@@ -33,9 +33,10 @@ port skew and clock slew that the clocks check found on run 12. Run 14
 (`runs/r14-hold-before-route.rst`) builds the same RTL again from synthesis
 with the scan chains stitched again after the tree and hold repaired there:
 at global route it reads -120.0 ps of setup and -37.2 ps of hold (run 11:
--134.1 and -126.9 ps). Its router had made three passes (42,844, 6,965 and
-5,383 violations, in 70.5, 90.0 and 62.5 minutes) when this was written, and
-it has not been through the ECO stage or sign-off.
+-134.1 and -126.9 ps). Its router reached a clean layout in eight passes (4 h
+27 min on 12 threads), whose extraction reads -94.6 ps of setup (TNS -68.0
+ns) and -54.2 ps of hold before the ECO stage (run 11: -101.3 ps, -66.1 ns,
+-108.2 ps). It has not been through the ECO stage or sign-off.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
@@ -207,10 +208,10 @@ fails unless reset clears them.
 - Detailed routing: one pass leaves about 43,000 violations (runs 7, 10 to
   12, and 14 with its hold cells). Run to clean (run 13), the router needed
   eight passes and 3 h 44 min on 12 threads (53, 73, 58 and 33 minutes for
-  the first four, down to 208 violations, then minutes); run 14's first three
-  passes took 70.5, 90.0 and 62.5 minutes. A build from synthesis to a
-  routed block therefore takes about six and a half hours on 12 threads, and
-  one through sign-off more than a working session. After the third pass, M3 shorts and spacing
+  the first four, down to 208 violations, then minutes); run 14's took 4 h
+  27 min, with passes of 70.5, 90.0, 62.5 and 33.9 minutes. A build from
+  synthesis to a routed block therefore takes about six and a half hours on
+  12 threads, and one through sign-off more than a working session. After the third pass, M3 shorts and spacing
   misses (1,795 of 5,298) and M2 end-of-line keep-outs (1,485) led; in run
   12's first-pass report, 3,569 of the 4,302 M3 shorts and spacing misses
   were against the supply, in columns under the M9 straps, where every rail
