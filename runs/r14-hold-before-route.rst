@@ -129,8 +129,24 @@ extracted parasitics at both corners before any edit::
 
 Against run 11's routed block before the ECO stage (-101.3 ps, -66.1 ns,
 hold -108.2 ps), setup is 6.7 ps better, its total 1.9 ns worse, and hold
-54.0 ps better. The ECO stage's edits and route, finishing and sign-off had
-not run when this record was written.
+54.0 ps better.
+
+ECO edits
+---------
+
+The edit session (29 minutes) was the first on the block with the changed
+ECO stage. It moved 17 clock gates later and 122 port registers towards the
+mean arrival, and left 7 late port registers where they were, 20 to 43 um
+from every pin of the net above their leaf. Hold repair found 874 endpoints
+(run 12: 13,800) and met its 5 ps margin in one pass with 743 cells (run 12:
+14,204 in two). Setup repair of the worst 20% of 2,922 endpoints ended at
+-17.2 ps on 34 endpoints by the edits' own timing, which leaves the new nets
+without wires. Slew repair found 17 nets and inserted 16 buffers. In all
+2,294 cells were added or resized, and 3,837 nets on them and 202 nets whose
+pins changed lost their wires; every other wire stays for the ECO route.
+
+The ECO route, finishing and sign-off had not ended when this record was
+written.
 
 After the first pass, as on runs 10 to 13, most violations were M2
 end-of-line keep-outs (12,990) and M2 and M3 rechecks, shorts and spacing
