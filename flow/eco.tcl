@@ -34,8 +34,10 @@ if {$step eq "route"} {
     if {$attempt >= 3 || [llength $lines] == 0} {
       error "detailed route: $message"
     }
+    # The message gives the pin as the database names it, brackets escaped (run 14:
+    # g_lane\[1\].lane_unit.template_stage\[84\]_reg/SE), so the words are not read as a list
     set cleared 0
-    foreach word [regsub -all {[(){},;]} [join $lines " "] " "] {
+    foreach word [regexp -all -inline {[^\s(){},;]+} [join $lines " "]] {
       set iterm [$block findITerm [string trimright $word .]]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
         odb::dbWire_destroy [[$iterm getNet] getWire]

@@ -145,8 +145,19 @@ without wires. Slew repair found 17 nets and inserted 16 buffers. In all
 2,294 cells were added or resized, and 3,837 nets on them and 202 nets whose
 pins changed lost their wires; every other wire stays for the ECO route.
 
-The ECO route, finishing and sign-off had not ended when this record was
-written.
+ECO route
+---------
+
+The route session kept every other wire. Its first pass had reached 20% after
+10.8 minutes (33.8 GB) with no violation reported, and then stopped on a pin
+without access point (DRT-1231) at
+``g_lane[1].lane_unit.template_stage[84]_reg/SE``, on a net that the edits
+had not touched. The stage's handling of that stop read the message's words
+as a Tcl list, which took the escapes out of the pin's name, found no pin,
+and ended the stage with an error, as it should when it cannot name the net.
+It now reads the words as they stand (that pin was found on the edited
+database, net ``net17923``), but it has not run again: finishing and sign-off
+of run 14 are still to come.
 
 After the first pass, as on runs 10 to 13, most violations were M2
 end-of-line keep-outs (12,990) and M2 and M3 rechecks, shorts and spacing
