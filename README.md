@@ -36,7 +36,9 @@ at global route it reads -120.0 ps of setup and -37.2 ps of hold (run 11:
 -134.1 and -126.9 ps). Its router reached a clean layout in eight passes (4 h
 27 min on 12 threads), whose extraction reads -94.6 ps of setup (TNS -68.0
 ns) and -54.2 ps of hold before the ECO stage (run 11: -101.3 ps, -66.1 ns,
--108.2 ps). It has not been through the ECO stage or sign-off.
+-108.2 ps). Its ECO edits ran (743 hold cells, 2,294 cells changed); the ECO
+route then stopped on a pin without an access point, whose handling has
+since been fixed, so run 14 has not been finished or signed off.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
@@ -134,8 +136,9 @@ clock arrival and repairs hold as well as setup (run 14: 50 min). The
 routing stage's router runs until clean unless `ROUTE_ITERATIONS` ends it
 (run 14: the first pass took 70.5 min and left 42,844 violations). The ECO
 stage keeps the wires of the nets that its edits leave alone and routes the
-rest until clean unless `ECO_ROUTE_ITERATIONS` ends it; no run has been
-through that version of it yet. Runs 11 to 13 routed one pass before the ECO
+rest until clean unless `ECO_ROUTE_ITERATIONS` ends it; run 14's ECO route
+stopped 11 minutes in on DRT-1231, and has not run again since its handling
+was fixed. Runs 11 to 13 routed one pass before the ECO
 stage and then took every wire away after it: run 13 needed eight passes,
 3 h 56 min for the session and 38.3 GB at its peak.
 
