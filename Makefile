@@ -10,8 +10,12 @@ SKIP_REPAIR ?= 0
 # stage runs until clean.
 ROUTE_ITERATIONS ?=
 ECO_ROUTE_ITERATIONS ?=
+# ECO = 0 finishes the routed block as the router left it, without the ECO stage: on run 14 the
+# ECO stage's route did not converge (runs/r14-hold-before-route.rst).
+ECO ?= 1
+FINISH_FROM := $(if $(filter 0,$(ECO)),4_route,4_2_eco)
 
-export BLOCK THREADS BUILD_DIR NETLIST SDC IMAGE SKIP_REPAIR ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS
+export BLOCK THREADS BUILD_DIR NETLIST SDC IMAGE SKIP_REPAIR ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS FINISH_FROM
 
 # save_image draws without a display
 export QT_QPA_PLATFORM := offscreen
@@ -67,7 +71,7 @@ ROUTE_INPUTS = $(BUILD_DIR)/4_1_global_route.odb flow/setup.tcl flow/$(BLOCK)/se
 ECO_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl \
   flow/reports.tcl flow/clock_report.tcl $(SDC)
 ECO_ROUTE_INPUTS = $(BUILD_DIR)/4_2_eco_edit.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl
-FINAL_INPUTS = $(BUILD_DIR)/4_2_eco.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \
+FINAL_INPUTS = $(BUILD_DIR)/$(FINISH_FROM).odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \
   flow/clock_report.tcl flow/reports.tcl $(SDC)
 
 # The temporary file carries the shell's process number, since the sign-off steps run side by side
@@ -139,14 +143,23 @@ $(BUILD_DIR)/4_route.odb: $(BUILD_DIR)/4_route.key
 
 # Timing repair on the routed block with its extracted parasitics, then its detailed route in a
 # session of its own (on run 11, in one session, its router was killed for memory: 44 GB on 12
-# threads, a fifth of the way). Finishing reads the ECO stage's database.
+# threads, a fifth of the way). Finishing reads the ECO stage's database unless ECO = 0.
 $(BUILD_DIR)/4_2_eco_edit.odb: $(BUILD_DIR)/4_2_eco_edit.key
 	@mkdir -p $(LOGS)
 	ECO_STEP=edit $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/4_2_eco_edit.log
 
+# A route session that stops on a pin without an access point names the net to take away and
+# ends with code 3; the next session starts afresh from the edits (flow/eco.tcl).
+ECO_CLEARED := $(BUILD_DIR)/reports/eco_route_cleared.txt
 $(BUILD_DIR)/4_2_eco.odb: $(BUILD_DIR)/4_2_eco.key
-	@mkdir -p $(LOGS)
-	ECO_STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/4_2_eco.log
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	rm -f $(ECO_CLEARED)
+	for attempt in 0 1 2 3; do \
+	  ECO_STEP=route ECO_ATTEMPT=$$attempt ECO_CLEARED=$(ECO_CLEARED) $(OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(LOGS)/4_2_eco_$$attempt.log; \
+	  status=$$?; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; exit 1
 
 $(BUILD_DIR)/final/$(BLOCK).odb: $(BUILD_DIR)/final.key
 	@mkdir -p $(LOGS)

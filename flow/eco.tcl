@@ -14,20 +14,39 @@ if {$step eq "route"} {
   # DETAILED ROUTE
   # The wires of untouched nets stay. The router can stop on a pin without an access point
   # (DRT-1231) on a net that the edits did not touch, next to a moved or new cell: that net's
-  # wire is taken away too and the route starts again, at most three times.
+  # wire is taken away too and the route starts again, at most three times. A router that has
+  # stopped on an error may leave its state behind, so each attempt is a session of its own: it
+  # loads the edited database afresh and takes away the wires of the nets that the earlier
+  # attempts named (ECO_CLEARED, one net a line, emptied by make before the first attempt,
+  # ECO_ATTEMPT 0), and ends with code 3 when another attempt is due.
+  set cleared_file $::env(ECO_CLEARED)
+  set cleared_nets {}
+  if {[file exists $cleared_file]} {
+    set channel [open $cleared_file]
+    set cleared_nets [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+    close $channel
+  }
+  foreach name $cleared_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name of $cleared_file not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "wire of $name taken away, named by an earlier attempt"
+    }
+  }
+  set attempt $::env(ECO_ATTEMPT)
   set iterations {}
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
     set iterations [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   }
-  # The error itself carries only its number, so each attempt's messages go to a file as well.
-  for {set attempt 0} {1} {incr attempt} {
-    set route_log $build_dir/reports/eco_route_$attempt.log
-    if {![catch {
-      tee -file $route_log [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-        -save_guide_updates {*}$iterations -verbose 1]
-    } message]} {
-      break
-    }
+  # The error itself carries only its number, so the router's messages go to a file as well.
+  set route_log $build_dir/reports/eco_route_$attempt.log
+  if {[catch {
+    tee -file $route_log [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+      -save_guide_updates {*}$iterations -verbose 1]
+  } message]} {
     set channel [open $route_log]
     set lines [lsearch -all -inline [split [read $channel] "\n"] *DRT-1231*]
     close $channel
@@ -36,18 +55,21 @@ if {$step eq "route"} {
     }
     # The message gives the pin as the database names it, brackets escaped (run 14:
     # g_lane\[1\].lane_unit.template_stage\[84\]_reg/SE), so the words are not read as a list
-    set cleared 0
+    set named {}
     foreach word [regexp -all -inline {[^\s(){},;]+} [join $lines " "]] {
       set iterm [$block findITerm [string trimright $word .]]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        puts "wire of [[$iterm getNet] getName] taken away after DRT-1231 at $word"
-        incr cleared
+        lappend named [[$iterm getNet] getName]
+        puts "DRT-1231 at $word: the next attempt takes away the wire of [[$iterm getNet] getName]"
       }
     }
-    if {$cleared == 0} {
+    if {[llength $named] == 0} {
       error "no routed net found in: [join $lines]"
     }
+    set channel [open $cleared_file a]
+    puts $channel [join [lsort -unique $named] "\n"]
+    close $channel
+    exit 3
   }
   check_supplies
   write_db $build_dir/4_2_eco.odb

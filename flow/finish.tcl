@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/reports.tcl
 
-load_database $build_dir/4_2_eco.odb
+load_database $build_dir/$::env(FINISH_FROM).odb
 set ::clock_tree_built 1
 read_constraints
 
