@@ -155,9 +155,32 @@ without access point (DRT-1231) at
 had not touched. The stage's handling of that stop read the message's words
 as a Tcl list, which took the escapes out of the pin's name, found no pin,
 and ended the stage with an error, as it should when it cannot name the net.
-It now reads the words as they stand (that pin was found on the edited
-database, net ``net17923``), but it has not run again: finishing and sign-off
-of run 14 are still to come.
+
+It ran again from the same edited database in the next session (12
+threads). The ECO script's edit step had not changed, only the route step,
+so make was told to keep the edits (``make eco -o build/mrg/4_2_eco_edit.odb``)
+rather than spend 29 minutes to write the same database again:
+
+- With the route retried inside the same session (commit 46288a3): the first
+  pass stopped at 20% on DRT-1231 at the same pin, 27 minutes into the session
+  (9 of them pin access). The handler
+  named ``net17923``, one of the 27- to 30-pin nets that fan ``scan_en`` out
+  to a lane's flops, took its wire away and routed again: no violation at
+  10% and 20%, then 1,805,177 violations at 30%, 40% and 50% and 2,893,088 at
+  60%, with 44.7 GB resident. Stopped by hand 69 minutes into the session.
+- With each attempt in a session of its own (commit 021825d): attempt 0
+  stopped on the same pin after about 25 minutes and named ``net17923``; attempt 1
+  loaded the edits afresh, took that wire away, passed the pin, and reported
+  1,805,292 violations at 30% of its first pass (41 GB in use). Stopped by
+  hand 26 minutes into that session.
+
+So the retry in one session was not what broke the route. Before 30%,
+attempt 1 printed 476 warnings that the router could not cost a marker
+("marker bloat 4x width but could not find two grids"), on 45 nets, 34 of
+them nets that fan ``scan_en`` out to flops (read on the edited database);
+the routing stage's log over the same block has none. The
+ECO stage therefore did not finish on run 14, and the block was finished as
+the router had left it (below).
 
 After the first pass, as on runs 10 to 13, most violations were M2
 end-of-line keep-outs (12,990) and M2 and M3 rechecks, shorts and spacing
@@ -173,3 +196,81 @@ run 12's ECO edits had been (43,024), while the first two passes took 20 and
     Recheck              6    580      0    433      0     49      0      0
     Short                0    206      1   1319      0     11      0      0
     eolKeepOut           0   2238      0    176      0    189      0     18
+
+Finishing as routed, and sign-off
+---------------------------------
+
+The finishing stage read the routing stage's database itself (``make final
+gds views ECO=0 THREADS=12 -j3``): fill (761,121 filler cells), extraction
+and both corners' SPEF read back in 7 minutes, the GDS stream in under one,
+the SS and FF views by 10 minutes after the start::
+
+    Design area 30907 um^2 57% utilization.
+    worst slack max -94.6
+    worst slack min -54.2
+    tns max -68007.5
+    Clock clk: 26161 flops, late insertion 296.4 to 546.9 ps (mean 390.9),
+               early 158.2 to 316.5 ps, late skew 250.5 ps
+    Clock clk: 1344 port flops, worst 156.0 ps from the mean, 298 beyond 30 ps
+    Clock csr_clk: 64 flops, late insertion 140.9 to 163.2 ps (mean 147.1),
+                   late skew 22.3 ps; 62 port flops, worst 16.1 ps
+
+Without the ECO stage no port register has been moved towards the mean
+arrival, and the worst of them stands 156.0 ps from it (run 13, after the ECO
+stage: 57.4 ps).
+
+The picture ``runs/mrg_route.png`` is now this layout.
+
+Sign-off's checks ran each in a run of its own (``signoff run
+signoff/mrg.toml --only ... --out build/so14/NAME``), several side by side:
+
+- routing (27 minutes): pass; 0 shorts, 0 rule violations, 0 of 146,094
+  signal nets open, no net above M7; 1,063,899 um of wire, 1,536,808 vias.
+- lvs (9 minutes): pass, 7 of 7 items; drc (21 minutes): pass, 3 of 3 items,
+  on 116 of the die's 580 windows, with 67,613 markers in 19 rules that stock
+  blocks break too, which sign-off does not judge.
+- placement, grid and macros: pass (4, 7 and 11 items); antenna: not
+  applicable, the kit has no antenna rules.
+- size, structure, equiv and crossings: pass (equivalence compared with
+  ``scan_en`` = 0, as sign-off states).
+- slack and electrical (32 minutes, in one run)::
+
+    fail setup/func/SS: -0.094611 ns, g_lane[1].lane_unit.candidate_read[0]_reg/QN
+         to g_lane[1].lane_unit.ranker.held[24]_reg/D;
+         2897 of 53510 endpoints miss, by 68.3 ns in all
+    fail hold/func/SS: -0.015008 ns, scan_in[0] to colloc.ready_q_reg/SI; 6 endpoints
+    fail hold/func/TT: -0.032849 ns, the same path; 28 endpoints, 0.21 ns
+    fail hold/func/FF: -0.046088 ns, the same path; 275 endpoints, 1.65 ns
+    (shift mode: the same hold figures; its setup passes)
+    fail slew/func/SS: 62 pins over; worst place15186/A 0.5003 ns (at most 0.32)
+    fail slew/func/TT: 8 pins over; fail slew/func/FF: 21 pins over
+    (capacitance passes at every corner)
+
+  After the scan input of ``colloc.ready_q``, the worst hold endpoints at FF
+  are ``colloc.ready_q`` from ``colloc.load_held`` (-36.9 ps) and lane 2's
+  history store from the history table (-36.0 ps and less). Against run 13
+  (run 12's ECO edits): setup 4.9 ps worse on 217 more endpoints and 8.1 ns
+  more in all; hold at FF 2.6 ps worse on 244 more endpoints, at SS 26.3 ps
+  better; 62 slew pins at SS against 69, and no capacitance miss.
+- gatesim and rtl: pass (24 and 7 items); the proof against the RTL left 80
+  of 80,076 compare points, in the lanes' multiplier products, to 20,000
+  random cycles, as sign-off notes.
+- power: pass (4 items), on the bench's workload.
+
+Own checks on this layout, run as ``make -k checks
+CHECK_NETLIST=build/mrg/final/mrg.v`` and the floorplan check on the final
+database (``make signoff-checks`` would first have rebuilt the block, since
+its stage keys hold the thread count and it was called with another; that
+call was stopped at placement, after it had written the floorplan and global
+placement of the build folder again on 4 threads):
+
+- scan shift: 16 chains, 26,225 flops: pass;
+- four-state reset, RTL and netlist: pass;
+- power at TT with the bench's activity and the extracted parasitics: full
+  load 32.786 mW of standard cells (SRAMs, left out, 16.272 mW), idle 9.0%,
+  one lane 17.2%: pass;
+- gated flops 26,054 of 26,225 (99.35%), SLVT 10,139 of 145,097 standard
+  cells (6.99%): pass;
+- floorplan check on the finished database: fail, utilisation 57.00% against
+  the check's bar of 53% plus 4 points (run 13: 58.48%); every other item
+  passed, the chains and routing layers among them.

@@ -9,7 +9,8 @@ of commit a7faab4, runs 10 to 14 that of commit 55a2734 (run 11 reused run
 10's placement, run 12 is run 11's routed block through the ECO stage, whose
 router makes one pass over every signal net, and run 13 is run 12's ECO edits
 with that router run to a clean layout; run 14 is that RTL built again from
-synthesis, with hold repaired at the tree). Runs 5 to 8 and 10 had no
+synthesis, with hold repaired at the tree, finished without the ECO stage,
+whose route did not converge, and measured by sign-off's checks). Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
 
@@ -41,4 +42,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 14  tree      3      -61.6      -40.2      -10.8     n/a        n/a    30,881       Run 14
 14  global    3      -120.0     -152.1     -37.2     0          n/a    30,907       Run 14
 14  detail    3      -94.6      -68.0      -54.2     n/a        0      30,907       Run 14
+14  sign-off  3      -94.6      -68.3      -46.1     n/a        0      30,907       Run 14
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

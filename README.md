@@ -36,39 +36,45 @@ at global route it reads -120.0 ps of setup and -37.2 ps of hold (run 11:
 -134.1 and -126.9 ps). Its router reached a clean layout in eight passes (4 h
 27 min on 12 threads), whose extraction reads -94.6 ps of setup (TNS -68.0
 ns) and -54.2 ps of hold before the ECO stage (run 11: -101.3 ps, -66.1 ns,
--108.2 ps). Its ECO edits ran (743 hold cells, 2,294 cells changed); the ECO
-route then stopped on a pin without an access point, whose handling has
-since been fixed, so run 14 has not been finished or signed off.
+-108.2 ps). Its ECO edits ran (743 hold cells, 2,294 cells changed), but
+the ECO route, which keeps the wires of the nets that the edits leave alone,
+did not converge: twice it reported about 1.8 million violations at 30% of
+its first pass and was stopped. Run 14 was therefore finished as the router
+left it (`make final ECO=0`) and taken through sign-off's checks, each in a
+run of its own: routing, DRC, LVS, placement, grid, macros, parasitics,
+corners, size, structure, equivalence, crossings and the gate-level bench
+pass on it; setup misses by 94.6 ps (2,897 endpoints, 68.3 ns), hold by
+46.1 ps at FF (275 endpoints), and 62 pins exceed the slew limit at SS.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
-The picture is the routed layout of run 13 without the supply mesh: the
+The picture is the routed layout of run 14 without the supply mesh: the
 source and motion banks along the north edge in the west half, with their
 pins facing east, the collocated bank below them, and the three lanes to the
 east beside their reference-channel pins. The placement density of run 10
-(which runs 11 to 13 reused) is in `runs/mrg_place.png`.
+(which runs 11 to 13 reused and run 14 gave again) is in `runs/mrg_place.png`.
 
 ## Targets and measured results
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 13 (run 12's ECO edits, routed clean): WNS -89.7 ps, TNS -60.2 ns, 2,680 of 53,510 endpoints; run 12 (one router pass): -84.1 ps, -62.8 ns; run 11 before the ECO stage: -101.3 ps, -66.1 ns; run 10: -286.5 ps, -314.9 ns, no timing repair | sign-off's timing checks on runs 13, 12 and 11; whole sign-off run, run 10 |
-| hold | at SS and FF | run 13: -41.3 ps at SS (30 endpoints, `rst_n` to `reset_tree[0]`), -43.5 ps at FF (31 endpoints, the scan input of `colloc.ready_q`); run 12: -43.7 and -48.7 ps; run 11 before the ECO stage: -108.2 ps at SS, -101.3 ps at FF, 6,470 and 10,317 endpoints, no hold repair | sign-off's timing checks on runs 13, 12 and 11 |
-| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 12: insertion 282 to 496 ps at SS, late skew 214 ps; 321 of 1,344 port flops more than 30 ps from the mean, worst 61.6 ps; run 11 before the ECO stage: 201, worst 116.3 ps (`colloc.ready_q`); sign-off on run 12: 3 of 1,354 port registers beyond its 47.15 ps bar at SS (worst 62.7 ps), 3 clock pins over 60 ps of slew at TT (221.8 ps at `colloc.ready_q`; run 10: 6 port registers, 31 pins) | extracted runs 12 and 11, own clock report; sign-off's clocks check, runs 12 and 10 |
+| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 14 (routed clean, no ECO stage): WNS -94.6 ps, TNS -68.3 ns, 2,897 of 53,510 endpoints; run 13 (run 12's ECO edits, routed clean): WNS -89.7 ps, TNS -60.2 ns, 2,680 of 53,510 endpoints; run 12 (one router pass): -84.1 ps, -62.8 ns; run 11 before the ECO stage: -101.3 ps, -66.1 ns; run 10: -286.5 ps, -314.9 ns, no timing repair | sign-off's timing checks on runs 14, 13, 12 and 11; whole sign-off run, run 10 |
+| hold | at SS and FF | run 14 (no ECO stage): -15.0 ps at SS (6 endpoints), -32.8 ps at TT (28), -46.1 ps at FF (275, the scan input of `colloc.ready_q`); run 13: -41.3 ps at SS (30 endpoints, `rst_n` to `reset_tree[0]`), -43.5 ps at FF (31 endpoints, the scan input of `colloc.ready_q`); run 12: -43.7 and -48.7 ps; run 11 before the ECO stage: -108.2 ps at SS, -101.3 ps at FF, 6,470 and 10,317 endpoints, no hold repair | sign-off's timing checks on runs 14, 13, 12 and 11 |
+| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 14 (no ECO stage): insertion 296.4 to 546.9 ps at SS, late skew 250.5 ps; 298 of 1,344 port flops more than 30 ps from the mean, worst 156.0 ps; run 12: insertion 282 to 496 ps at SS, late skew 214 ps; 321 of 1,344 port flops more than 30 ps from the mean, worst 61.6 ps; run 11 before the ECO stage: 201, worst 116.3 ps (`colloc.ready_q`); sign-off on run 12: 3 of 1,354 port registers beyond its 47.15 ps bar at SS (worst 62.7 ps), 3 clock pins over 60 ps of slew at TT (221.8 ps at `colloc.ready_q`; run 10: 6 port registers, 31 pins) | extracted runs 14, 12 and 11, own clock report; sign-off's clocks check, runs 12 and 10 |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload`, commit 55a2734 |
 | first result beat after last prediction beat | at most 8 cycles | at most 7 (4 + lanes), asserted in every bench run | bench, commit 55a2734 |
 | coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off, run 10 |
 | mutants | sign-off's bars | 93.3% and 95% caught; the three survivors are equivalent (below) | sign-off, run 10 |
 | cells | about 47,000 | 132,345 at synthesis with 3 lanes (lock allows 141,000) | run 10, commit 55a2734 |
 | outline | 3:2 rectangle, 53% | 286.74 x 191.16 um, 53.13% at floorplan | run 10, commit 55a2734 |
-| SLVT share | at most 35% of cells | 8.09% (run 10: 6.44%) | own check, run 12 final netlist |
-| flops behind clock gates | at least 90% | 99.35% | own check, run 12 final netlist |
-| idle power | at most 15% of full load | 9.1% (full load 33.232 mW of standard cells, with the extracted parasitics) | own check, run 12 final netlist |
-| one lane busy | at most 45% of full load | 17.5% (same) | own check, run 12 final netlist |
-| scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through, the hold cells on the scan paths included | own check, run 12 final netlist |
-| four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 12 final netlist |
+| SLVT share | at most 35% of cells | 6.99% (run 12: 8.09%, run 10: 6.44%) | own check, run 14 final netlist |
+| flops behind clock gates | at least 90% | 99.35% | own check, run 14 final netlist |
+| idle power | at most 15% of full load | 9.0% (full load 32.786 mW of standard cells, with the extracted parasitics; run 12: 9.1%) | own check, run 14 final netlist |
+| one lane busy | at most 45% of full load | 17.2% (same; run 12: 17.5%) | own check, run 14 final netlist |
+| scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through, the hold cells on the scan paths included | own check, run 14 final netlist |
+| four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 14 final netlist |
 | static IR drop | 3% per rail | 0.53% on VDD, 0.62% on VSS | sign-off, run 10 |
-| routing, DRC, LVS | clean | run 13 (run 12's ECO edits, router to clean in eight passes): sign-off's routing check 0 shorts, 0 rule violations, no open net; LVS 0 shorts, 0 opens; DRC: the kit's deck found nothing that sign-off judges on 116 of the die's 580 windows, which sign-off samples (69,411 markers lie in 19 rules that it does not judge); runs 10 to 12, one router pass each, left about 43,000 violations | sign-off's routing, lvs and drc checks, run 13 |
+| routing, DRC, LVS | clean | run 14 (router to clean in eight passes, no ECO stage): routing 0 shorts, 0 rule violations, no open net; LVS and DRC pass (DRC on 116 of 580 windows; 67,613 markers in 19 rules not judged); run 13 (run 12's ECO edits, router to clean in eight passes): sign-off's routing check 0 shorts, 0 rule violations, no open net; LVS 0 shorts, 0 opens; DRC: the kit's deck found nothing that sign-off judges on 116 of the die's 580 windows, which sign-off samples (69,411 markers lie in 19 rules that it does not judge); runs 10 to 12, one router pass each, left about 43,000 violations | sign-off's routing, lvs and drc checks, runs 14 and 13 |
 
 The lock sets `cells` to 94,000, twice the planned 47,000, so the sign-off
 size bar is 141,000; the requirement's figure of about 47,000 is not met
@@ -136,9 +142,17 @@ clock arrival and repairs hold as well as setup (run 14: 50 min). The
 routing stage's router runs until clean unless `ROUTE_ITERATIONS` ends it
 (run 14: the first pass took 70.5 min and left 42,844 violations). The ECO
 stage keeps the wires of the nets that its edits leave alone and routes the
-rest until clean unless `ECO_ROUTE_ITERATIONS` ends it; run 14's ECO route
-stopped 11 minutes in on DRT-1231, and has not run again since its handling
-was fixed. Runs 11 to 13 routed one pass before the ECO
+rest until clean unless `ECO_ROUTE_ITERATIONS` ends it. A route that stops
+on a pin without an access point (DRT-1231) names the net, and make starts a
+new session that takes that net's wire away too, at most three times. On run
+14 that passed the pin, and the route then reported about 1.8 million
+violations at 30% of its first pass; `ECO=0` finishes the routed block
+without the ECO stage (run 14: finishing, GDS and views in 10 min). Every
+stage key holds `THREADS`, and the sign-off steps depend on the finished
+block, so `make signoff-checks` with another thread count than the build's
+rebuilds the block from synthesis (it did so once on run 14 and was stopped
+at placement); the own checks alone are `make -k checks
+CHECK_NETLIST=build/mrg/final/mrg.v`. Runs 11 to 13 routed one pass before the ECO
 stage and then took every wire away after it: run 13 needed eight passes,
 3 h 56 min for the session and 38.3 GB at its peak.
 
@@ -179,9 +193,21 @@ fails unless reset clears them.
 
 ## Open
 
+- ECO route: on run 14 the route that keeps the untouched wires stopped
+  twice on DRT-1231 at a scan flop's enable pin and, once past it, reported
+  about 1.8 million violations at 30% of its first pass, after warnings on
+  the kept wires of the nets that fan `scan_en` out (34 of the 45 nets
+  named). The route step now also takes away the wires of every net on a
+  cell within two sites of a new or resized cell in its row (4,734 nets on
+  run 14's edits); a try of it on run 14's edits outside the flow was
+  stopped for memory beside the sign-off runs before its first pass had
+  reached 30%, so it is untried. Runs 12 and 13 took every wire away
+  instead (3 h 44 min to clean on run 13).
 - Timing: setup repair after the tree took the extracted setup from -286.5
   (run 10) to -101.3 ps (run 11), and the ECO stage to -84.1 ps (run 12;
-  -89.7 ps once routed clean, run 13). The
+  -89.7 ps once routed clean, run 13). Run 14 without the ECO stage: -94.6
+  ps, 2,897 endpoints, worst from a lane's candidate read register into its
+  ranker's held scores. The
   ECO's own estimate read -29.5 ps: it times its edits on the old wires and
   the new cells' nets without wires, and every net is routed again after it.
   The worst paths end in the history table's registers. Its hold cells (14,204
@@ -221,12 +247,14 @@ fails unless reset clears them.
   carries a via stack from M2 to M9.
 - Floorplan check on the routed block: fails on runs 12 and 13 with 58.48%
   utilisation against its bar of 53% plus 4 points (run 10's routed block
-  passed). The ECO stage's hold cells took the area up by 4.9%.
-- Slew: 69 pins over the limit at SS on run 13 and 84 on run 12 (48 on run
-  11 before the ECO stage, 237 on run 10 without repair), worst 0.50 ns
-  against 0.32, with `_221008_/B` among the worst each time; one ECO hold
-  cell drives 24.9 fF against its 23.0 fF limit. The ECO stage repairs
-  timing, not slew.
+  passed), and on run 14 with 57.00%. The ECO stage's hold cells took the
+  area up by 4.9% on run 12; run 14's hold cells went in at the tree.
+- Slew: 62 pins over the limit at SS on run 14 without the ECO stage, 69
+  on run 13 and 84 on run 12 (48 on run 11 before the ECO stage, 237 on run
+  10 without repair), worst 0.50 ns against 0.32; on run 13 one ECO hold cell
+  drove 24.9 fF against its 23.0 fF limit. The global routing stage repairs
+  slew on its own estimate; the ECO stage's edits now end with a slew repair
+  on the extracted parasitics, which no finished layout has yet had.
 - Port flops: 321 of 1,344 lie more than 30 ps from the mean clock arrival on
   run 12's routed block (201 on run 11), the worst 61.6 ps (116.3 ps on run
   11, `colloc.ready_q`, which stands beside the collocated SRAM, far from the
