@@ -219,15 +219,14 @@ block with its extracted parasitics, read for both corners. The routing
 stage's router runs until clean. The edits end with an incremental global
 route of the nets that they touched: every net on a new or resized cell and
 every net whose pins changed (a moved clock pin, a pin swap). A second
-session routes those nets in detail and keeps every other wire, except those
-of the nets on any cell within two sites of a new or resized cell in its row,
-whose pin access the new neighbour changes. Where the router stops on a pin
-without an access point (DRT-1231), the net on that pin loses its wire too and
-the route starts again in a new session, at most three times. On run 14,
-without the neighbours' nets, that passed the pin, and the router then
-reported about 1.8 million violations at 30% of its first pass, after warnings
-on the kept wires of the nets that fan ``scan_en`` out; the rule for the
-neighbours' nets came after that and has not yet completed a route. Runs 12
+session routes those nets in detail and keeps every other wire. Where the
+router stops on a pin without an access point (DRT-1231), the net on that pin
+loses its wire too and the route starts again in a new session, at most three
+times. On run 14 that passed the pin, and the router then reported about 1.8
+million violations at 30% of its first pass, after warnings on the kept wires
+of the nets that fan ``scan_en`` out; taking away also the wires of the nets
+on the cells beside new ones did not avoid the stop, whose flop has no new
+cell near it. ``ECO=0`` finishes the routed block without the stage. Runs 12
 and 13 took every signal wire away instead and routed the block again: on run
 13 that took eight passes (3 h 44 min on 12 threads, 38.3 GB at its peak).
 On run 11, with 14,000 new cells over a router pass that had left 42,416

@@ -13,8 +13,11 @@ if {$step eq "route"} {
 
   # DETAILED ROUTE
   # The wires of untouched nets stay. The router can stop on a pin without an access point
-  # (DRT-1231) on a net that the edits did not touch, next to a moved or new cell: that net's
-  # wire is taken away too and the route starts again, at most three times. A router that has
+  # (DRT-1231) on a net that the edits did not touch (run 14: a scan flop's enable pin, with no
+  # new or resized cell within two sites of it in its row): that net's wire is taken away too
+  # and the route starts again, at most three times. On run 14 the route then reported about
+  # 1.8 million violations at 30% of its first pass and did not finish (ECO = 0 in the Makefile
+  # finishes the routed block without this stage). A router that has
   # stopped on an error may leave its state behind, so each attempt is a session of its own: it
   # loads the edited database afresh and takes away the wires of the nets that the earlier
   # attempts named (ECO_CLEARED, one net a line, emptied by make before the first attempt,
@@ -36,58 +39,6 @@ if {$step eq "route"} {
       puts "wire of $name taken away, named by an earlier attempt"
     }
   }
-  # NEIGHBOURS OF NEW CELLS
-  # A new or resized cell that the edits' placement puts beside an old one changes the old
-  # cell's pin access. On run 14 the router then stopped at a scan flop's enable pin (DRT-1231),
-  # reported 916 markers that it could not cost, nearly all on the kept wires of the 30-pin nets
-  # that fan scan_en out to the flops, and 1.8 million violations at 30% of its first pass. So
-  # every net on a cell within two sites of a cell whose nets all lost their wires (a new or
-  # resized one) in the same row loses its wire as well.
-  set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
-  set rows {}
-  set new_cells {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    set wired 0
-    set signal 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        incr signal
-        if {[$net getWire] ne "NULL"} {
-          incr wired
-        }
-      }
-    }
-    if {$signal > 0 && $wired == 0} {
-      lappend new_cells $inst
-    }
-  }
-  set neighbour_nets 0
-  foreach inst $new_cells {
-    set box [$inst getBBox]
-    set low [expr {[$box xMin] - $reach}]
-    set high [expr {[$box xMax] + $reach}]
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry x_min x_max other
-      if {$x_max < $low || $x_min > $high || $other eq $inst} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr neighbour_nets
-        }
-      }
-    }
-  }
-  puts "[llength $new_cells] new or resized cells; $neighbour_nets nets on their neighbours lose their wires"
-
   set attempt $::env(ECO_ATTEMPT)
   set iterations {}
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {

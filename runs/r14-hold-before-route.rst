@@ -178,9 +178,25 @@ So the retry in one session was not what broke the route. Before 30%,
 attempt 1 printed 476 warnings that the router could not cost a marker
 ("marker bloat 4x width but could not find two grids"), on 45 nets, 34 of
 them nets that fan ``scan_en`` out to flops (read on the edited database);
-the routing stage's log over the same block has none. The
-ECO stage therefore did not finish on run 14, and the block was finished as
-the router had left it (below).
+the routing stage's log over the same block has none.
+
+A third try, outside the flow (10 threads, from the same edits), took away
+besides the wires of every net on a cell within two sites of a new or resized
+cell in its row (2,645 such cells, 4,734 nets), on the guess that a new
+neighbour had changed the old cells' pin access. It stopped on DRT-1231 at
+the same pin at 20% of its first pass, with 574 of the same warnings, and was
+stopped for memory beside the sign-off runs. A read of the edited database
+found no new or resized cell within ten sites of that flop in its own row or
+the next rows: its neighbours are the routing stage's cells, the hold cell
+``hold21460`` from the tree stage beside it. So the stop is not the work of
+a new neighbour, and that rule is not in the flow. What the three tries share
+is that the route session computes pin access again over the whole block and
+then meets wires drawn to the routing stage's access points; that it chose
+other access points for the scan flops' enable pins is a guess that fits,
+not something read from the router.
+
+The ECO stage therefore did not finish on run 14, and the block was finished
+as the router had left it (below).
 
 After the first pass, as on runs 10 to 13, most violations were M2
 end-of-line keep-outs (12,990) and M2 and M3 rechecks, shorts and spacing
@@ -255,7 +271,15 @@ signoff/mrg.toml --only ... --out build/so14/NAME``), several side by side:
 - gatesim and rtl: pass (24 and 7 items); the proof against the RTL left 80
   of 80,076 compare points, in the lanes' multiplier products, to 20,000
   random cycles, as sign-off notes.
-- power: pass (4 items), on the bench's workload.
+- clocks (1 h 49 min): open. Port skew at SS 150.7 ps against the 47.15 ps
+  bar, at ``colloc.ready_q`` (mean arrival 363 ps), with 44 of 1,371 port
+  registers over; at TT 126.2 ps (5 over), at FF 110.9 ps (3 over); one clock
+  pin over 60 ps of slew at TT (``g_lane[2].lane_unit.next_shape_reg``,
+  88.9 ps). Run 12, after the ECO stage had moved port registers towards the
+  mean, had 3 over at SS (worst 62.7 ps) and 3 slew pins.
+- power and ir: pass; 53.23 mW at TT on the bench's workload, every pin
+  annotated (35.22 mW of it the SRAMs, whose figure sign-off calls an
+  estimate); static drop 0.53% on VDD and 0.62% on VSS (at most 3%).
 
 Own checks on this layout, run as ``make -k checks
 CHECK_NETLIST=build/mrg/final/mrg.v`` and the floorplan check on the final

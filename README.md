@@ -44,7 +44,9 @@ left it (`make final ECO=0`) and taken through sign-off's checks, each in a
 run of its own: routing, DRC, LVS, placement, grid, macros, parasitics,
 corners, size, structure, equivalence, crossings and the gate-level bench
 pass on it; setup misses by 94.6 ps (2,897 endpoints, 68.3 ns), hold by
-46.1 ps at FF (275 endpoints), and 62 pins exceed the slew limit at SS.
+46.1 ps at FF (275 endpoints), 62 pins exceed the slew limit at SS, and 44
+port registers the port skew bar (worst 150.7 ps at SS), with no port
+register moved towards the mean since the ECO stage did not run.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
@@ -60,7 +62,7 @@ east beside their reference-channel pins. The placement density of run 10
 |---|---|---|---|
 | core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 14 (routed clean, no ECO stage): WNS -94.6 ps, TNS -68.3 ns, 2,897 of 53,510 endpoints; run 13 (run 12's ECO edits, routed clean): WNS -89.7 ps, TNS -60.2 ns, 2,680 of 53,510 endpoints; run 12 (one router pass): -84.1 ps, -62.8 ns; run 11 before the ECO stage: -101.3 ps, -66.1 ns; run 10: -286.5 ps, -314.9 ns, no timing repair | sign-off's timing checks on runs 14, 13, 12 and 11; whole sign-off run, run 10 |
 | hold | at SS and FF | run 14 (no ECO stage): -15.0 ps at SS (6 endpoints), -32.8 ps at TT (28), -46.1 ps at FF (275, the scan input of `colloc.ready_q`); run 13: -41.3 ps at SS (30 endpoints, `rst_n` to `reset_tree[0]`), -43.5 ps at FF (31 endpoints, the scan input of `colloc.ready_q`); run 12: -43.7 and -48.7 ps; run 11 before the ECO stage: -108.2 ps at SS, -101.3 ps at FF, 6,470 and 10,317 endpoints, no hold repair | sign-off's timing checks on runs 14, 13, 12 and 11 |
-| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 14 (no ECO stage): insertion 296.4 to 546.9 ps at SS, late skew 250.5 ps; 298 of 1,344 port flops more than 30 ps from the mean, worst 156.0 ps; run 12: insertion 282 to 496 ps at SS, late skew 214 ps; 321 of 1,344 port flops more than 30 ps from the mean, worst 61.6 ps; run 11 before the ECO stage: 201, worst 116.3 ps (`colloc.ready_q`); sign-off on run 12: 3 of 1,354 port registers beyond its 47.15 ps bar at SS (worst 62.7 ps), 3 clock pins over 60 ps of slew at TT (221.8 ps at `colloc.ready_q`; run 10: 6 port registers, 31 pins) | extracted runs 14, 12 and 11, own clock report; sign-off's clocks check, runs 12 and 10 |
+| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 14 (no ECO stage): insertion 296.4 to 546.9 ps at SS, late skew 250.5 ps; 298 of 1,344 port flops more than 30 ps from the mean, worst 156.0 ps; sign-off on run 14: 44 of 1,371 port registers beyond 47.15 ps at SS (worst 150.7 ps, `colloc.ready_q`), 1 clock pin over 60 ps of slew at TT; run 12: insertion 282 to 496 ps at SS, late skew 214 ps; 321 of 1,344 port flops more than 30 ps from the mean, worst 61.6 ps; run 11 before the ECO stage: 201, worst 116.3 ps (`colloc.ready_q`); sign-off on run 12: 3 of 1,354 port registers beyond its 47.15 ps bar at SS (worst 62.7 ps), 3 clock pins over 60 ps of slew at TT (221.8 ps at `colloc.ready_q`; run 10: 6 port registers, 31 pins) | extracted runs 14, 12 and 11, own clock report; sign-off's clocks check, runs 14, 12 and 10 |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload`, commit 55a2734 |
 | first result beat after last prediction beat | at most 8 cycles | at most 7 (4 + lanes), asserted in every bench run | bench, commit 55a2734 |
 | coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off, run 10 |
@@ -73,7 +75,7 @@ east beside their reference-channel pins. The placement density of run 10
 | one lane busy | at most 45% of full load | 17.2% (same; run 12: 17.5%) | own check, run 14 final netlist |
 | scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through, the hold cells on the scan paths included | own check, run 14 final netlist |
 | four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 14 final netlist |
-| static IR drop | 3% per rail | 0.53% on VDD, 0.62% on VSS | sign-off, run 10 |
+| static IR drop | 3% per rail | 0.53% on VDD, 0.62% on VSS (run 10: the same) | sign-off's ir check, run 14 |
 | routing, DRC, LVS | clean | run 14 (router to clean in eight passes, no ECO stage): routing 0 shorts, 0 rule violations, no open net; LVS and DRC pass (DRC on 116 of 580 windows; 67,613 markers in 19 rules not judged); run 13 (run 12's ECO edits, router to clean in eight passes): sign-off's routing check 0 shorts, 0 rule violations, no open net; LVS 0 shorts, 0 opens; DRC: the kit's deck found nothing that sign-off judges on 116 of the die's 580 windows, which sign-off samples (69,411 markers lie in 19 rules that it does not judge); runs 10 to 12, one router pass each, left about 43,000 violations | sign-off's routing, lvs and drc checks, runs 14 and 13 |
 
 The lock sets `cells` to 94,000, twice the planned 47,000, so the sign-off
@@ -197,12 +199,10 @@ fails unless reset clears them.
   twice on DRT-1231 at a scan flop's enable pin and, once past it, reported
   about 1.8 million violations at 30% of its first pass, after warnings on
   the kept wires of the nets that fan `scan_en` out (34 of the 45 nets
-  named). The route step now also takes away the wires of every net on a
-  cell within two sites of a new or resized cell in its row (4,734 nets on
-  run 14's edits); a try of it on run 14's edits outside the flow was
-  stopped for memory beside the sign-off runs before its first pass had
-  reached 30%, so it is untried. Runs 12 and 13 took every wire away
-  instead (3 h 44 min to clean on run 13).
+  named). Taking away as well the wires of the nets on every cell within
+  two sites of a new or resized cell (4,734 nets, a try outside the flow)
+  did not avoid the stop at that pin, which has no new cell near it. Runs 12
+  and 13 took every wire away instead (3 h 44 min to clean on run 13).
 - Timing: setup repair after the tree took the extracted setup from -286.5
   (run 10) to -101.3 ps (run 11), and the ECO stage to -84.1 ps (run 12;
   -89.7 ps once routed clean, run 13). Run 14 without the ECO stage: -94.6
@@ -255,8 +255,10 @@ fails unless reset clears them.
   drove 24.9 fF against its 23.0 fF limit. The global routing stage repairs
   slew on its own estimate; the ECO stage's edits now end with a slew repair
   on the extracted parasitics, which no finished layout has yet had.
-- Port flops: 321 of 1,344 lie more than 30 ps from the mean clock arrival on
-  run 12's routed block (201 on run 11), the worst 61.6 ps (116.3 ps on run
+- Port flops: on run 14, finished without the ECO stage, 298 of 1,344 lie
+  more than 30 ps from the mean and sign-off finds 44 over its bar at SS
+  (worst 150.7 ps, `colloc.ready_q`). 321 of 1,344 lay more than 30 ps from
+  the mean clock arrival on run 12's routed block (201 on run 11), the worst 61.6 ps (116.3 ps on run
   11, `colloc.ready_q`, which stands beside the collocated SRAM, far from the
   rest of the ungated tree). The ECO stage moves port registers towards the
   mean that it reads, but routing the clock nets again moved the mean 12.5 ps
