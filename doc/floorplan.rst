@@ -226,7 +226,8 @@ times. On run 14 that passed the pin, and the router then reported about 1.8
 million violations at 30% of its first pass, after warnings on the kept wires
 of the nets that fan ``scan_en`` out; taking away also the wires of the nets
 on the cells beside new ones did not avoid the stop, whose flop has no new
-cell near it. ``ECO=0`` finishes the routed block without the stage. Runs 12
+cell near it, and a route with no edit over the routing stage's clean block
+stopped there too. ``ECO=0`` finishes the routed block without the stage. Runs 12
 and 13 took every signal wire away instead and routed the block again: on run
 13 that took eight passes (3 h 44 min on 12 threads, 38.3 GB at its peak).
 On run 11, with 14,000 new cells over a router pass that had left 42,416

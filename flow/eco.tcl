@@ -16,8 +16,10 @@ if {$step eq "route"} {
   # (DRT-1231) on a net that the edits did not touch (run 14: a scan flop's enable pin, with no
   # new or resized cell within two sites of it in its row): that net's wire is taken away too
   # and the route starts again, at most three times. On run 14 the route then reported about
-  # 1.8 million violations at 30% of its first pass and did not finish (ECO = 0 in the Makefile
-  # finishes the routed block without this stage). A router that has
+  # 1.8 million violations at 30% of its first pass and did not finish, and a route with no edit
+  # at all over the routing stage's clean block stopped on the same pin: on this block the router
+  # does not take up its own finished wires (ECO = 0 in the Makefile finishes the routed block
+  # without this stage). A router that has
   # stopped on an error may leave its state behind, so each attempt is a session of its own: it
   # loads the edited database afresh and takes away the wires of the nets that the earlier
   # attempts named (ECO_CLEARED, one net a line, emptied by make before the first attempt,

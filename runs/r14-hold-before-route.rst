@@ -195,6 +195,17 @@ then meets wires drawn to the routing stage's access points; that it chose
 other access points for the scan flops' enable pins is a guess that fits,
 not something read from the router.
 
+A fourth try, outside the flow (12 threads), made no edit at all: it loaded
+the routing stage's clean database, ran the incremental global route's start
+and end with nothing changed (285 signal nets without wire, as the router left
+them), and called the same detailed route with every wire kept. Pin access
+found the routing stage's 449 unique instances (the edited block has 464).
+It stopped on DRT-1231 at the same pin, ``g_lane[1].lane_unit.template_stage[84]_reg/SE``,
+at 20% of its first pass, without any of the marker warnings. So on this
+block the router cannot take up its own finished wires there, edits or none:
+the stop belongs to the kept-wire route, not to the ECO's changes. The marker
+warnings and the 1.8 million violations came only with the edits.
+
 The ECO stage therefore did not finish on run 14, and the block was finished
 as the router had left it (below).
 
@@ -277,6 +288,10 @@ signoff/mrg.toml --only ... --out build/so14/NAME``), several side by side:
   pin over 60 ps of slew at TT (``g_lane[2].lane_unit.next_shape_reg``,
   88.9 ps). Run 12, after the ECO stage had moved port registers towards the
   mean, had 3 over at SS (worst 62.7 ps) and 3 slew pins.
+- sdc, constrained and exceptions (1 h 42 min, in one run): pass; 108,030
+  timed endpoints, 10 exceptions over 1,096 endpoints.
+- frozen, rebuilt, levels and faults: not applicable (nothing frozen, no
+  rebuilt view, no hardened sub-block, no planted fault listed).
 - power and ir: pass; 53.23 mW at TT on the bench's workload, every pin
   annotated (35.22 mW of it the SRAMs, whose figure sign-off calls an
   estimate); static drop 0.53% on VDD and 0.62% on VSS (at most 3%).

@@ -42,8 +42,9 @@ did not converge: twice it reported about 1.8 million violations at 30% of
 its first pass and was stopped. Run 14 was therefore finished as the router
 left it (`make final ECO=0`) and taken through sign-off's checks, each in a
 run of its own: routing, DRC, LVS, placement, grid, macros, parasitics,
-corners, size, structure, equivalence, crossings and the gate-level bench
-pass on it; setup misses by 94.6 ps (2,897 endpoints, 68.3 ns), hold by
+corners, size, structure, equivalence, crossings, the gate-level bench,
+the proof against the RTL, power, static drop and the constraint audit pass
+on it; setup misses by 94.6 ps (2,897 endpoints, 68.3 ns), hold by
 46.1 ps at FF (275 endpoints), 62 pins exceed the slew limit at SS, and 44
 port registers the port skew bar (worst 150.7 ps at SS), with no port
 register moved towards the mean since the ECO stage did not run.
@@ -201,8 +202,11 @@ fails unless reset clears them.
   the kept wires of the nets that fan `scan_en` out (34 of the 45 nets
   named). Taking away as well the wires of the nets on every cell within
   two sites of a new or resized cell (4,734 nets, a try outside the flow)
-  did not avoid the stop at that pin, which has no new cell near it. Runs 12
-  and 13 took every wire away instead (3 h 44 min to clean on run 13).
+  did not avoid the stop at that pin, which has no new cell near it, and a
+  route with no edit at all over the routing stage's clean database stopped
+  on DRT-1231 at the same pin at 20%: the router cannot take up its own
+  finished wires there. Runs 12 and 13 took every wire away instead (3 h 44
+  min to clean on run 13), which is what the ECO stage will have to do.
 - Timing: setup repair after the tree took the extracted setup from -286.5
   (run 10) to -101.3 ps (run 11), and the ECO stage to -84.1 ps (run 12;
   -89.7 ps once routed clean, run 13). Run 14 without the ECO stage: -94.6
