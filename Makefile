@@ -6,12 +6,13 @@ SDC ?= flow/$(BLOCK)/func.sdc
 IMAGE ?= runs/$(BLOCK)_place.png
 SKIP_REPAIR ?= 0
 # A number ends the detailed router after that many passes (0 is one); empty, it runs until clean.
-# The ECO stage keeps the routed wires of the nets that its edits leave alone, so the routing
-# stage runs until clean.
+# The routing stage runs until clean, so that its block can also be finished without the ECO
+# stage (ECO = 0).
 ROUTE_ITERATIONS ?=
 ECO_ROUTE_ITERATIONS ?=
 # ECO = 0 finishes the routed block as the router left it, without the ECO stage: on run 14 the
-# ECO stage's route did not converge (runs/r14-hold-before-route.rst).
+# ECO stage's route, which then kept the untouched wires, did not converge
+# (runs/r14-hold-before-route.rst).
 ECO ?= 1
 FINISH_FROM := $(if $(filter 0,$(ECO)),4_route,4_2_eco)
 
@@ -148,18 +149,9 @@ $(BUILD_DIR)/4_2_eco_edit.odb: $(BUILD_DIR)/4_2_eco_edit.key
 	@mkdir -p $(LOGS)
 	ECO_STEP=edit $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/4_2_eco_edit.log
 
-# A route session that stops on a pin without an access point names the net to take away and
-# ends with code 3; the next session starts afresh from the edits (flow/eco.tcl).
-ECO_CLEARED := $(BUILD_DIR)/reports/eco_route_cleared.txt
 $(BUILD_DIR)/4_2_eco.odb: $(BUILD_DIR)/4_2_eco.key
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
-	rm -f $(ECO_CLEARED)
-	for attempt in 0 1 2 3; do \
-	  ECO_STEP=route ECO_ATTEMPT=$$attempt ECO_CLEARED=$(ECO_CLEARED) $(OPENROAD) flow/eco.tcl 2>&1 \
-	    | tee $(LOGS)/4_2_eco_$$attempt.log; \
-	  status=$$?; \
-	  if [ $$status -ne 3 ]; then exit $$status; fi; \
-	done; exit 1
+	ECO_STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/4_2_eco.log
 
 $(BUILD_DIR)/final/$(BLOCK).odb: $(BUILD_DIR)/final.key
 	@mkdir -p $(LOGS)

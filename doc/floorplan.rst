@@ -219,19 +219,19 @@ block with its extracted parasitics, read for both corners. The routing
 stage's router runs until clean. The edits end with an incremental global
 route of the nets that they touched: every net on a new or resized cell and
 every net whose pins changed (a moved clock pin, a pin swap). A second
-session routes those nets in detail and keeps every other wire. Where the
-router stops on a pin without an access point (DRT-1231), the net on that pin
-loses its wire too and the route starts again in a new session, at most three
-times. On run 14 that passed the pin, and the router then reported about 1.8
-million violations at 30% of its first pass, after warnings on the kept wires
-of the nets that fan ``scan_en`` out; taking away also the wires of the nets
-on the cells beside new ones did not avoid the stop, whose flop has no new
-cell near it, and a route with no edit over the routing stage's clean block
-stopped there too. ``ECO=0`` finishes the routed block without the stage. Runs 12
-and 13 took every signal wire away instead and routed the block again: on run
-13 that took eight passes (3 h 44 min on 12 threads, 38.3 GB at its peak).
-On run 11, with 14,000 new cells over a router pass that had left 42,416
-violations, the kept wires stopped the router on DRT-1231 and it had used
+session takes every signal wire away and routes the block again along the
+new guides until clean, as on runs 12 and 13 (run 13: eight passes, 3 h 44
+min on 12 threads, 38.3 GB at its peak). Run 14's ECO stage kept the wires of
+the untouched nets instead, and its route did not converge: it stopped on a
+pin without an access point (DRT-1231, a scan flop's enable pin) on a net that
+the edits had not touched and, once that net's wire was taken away too,
+reported about 1.8 million violations at 30% of its first pass. A route with
+no edit at all over the routing stage's clean block stopped on the same pin,
+so on this block the router does not take up its own finished wires, and the
+stage takes them all away again (not yet run in this form on run 14's
+edits). ``ECO=0`` finishes the routed block without the stage. On run 11,
+with 14,000 new cells over a router pass that had left 42,416 violations, the
+kept wires had stopped the router on DRT-1231 too, and it had used
 37.7 GB at a fifth of its first pass. Its steps:
 
 - A clock gate whose enable misses setup is clocked later through ``BUFx2``

@@ -144,12 +144,9 @@ signal net. `SKIP_REPAIR=1` takes the tree to routing without timing repair
 clock arrival and repairs hold as well as setup (run 14: 50 min). The
 routing stage's router runs until clean unless `ROUTE_ITERATIONS` ends it
 (run 14: the first pass took 70.5 min and left 42,844 violations). The ECO
-stage keeps the wires of the nets that its edits leave alone and routes the
-rest until clean unless `ECO_ROUTE_ITERATIONS` ends it. A route that stops
-on a pin without an access point (DRT-1231) names the net, and make starts a
-new session that takes that net's wire away too, at most three times. On run
-14 that passed the pin, and the route then reported about 1.8 million
-violations at 30% of its first pass; `ECO=0` finishes the routed block
+stage's route takes every signal wire away and routes the block again until
+clean unless `ECO_ROUTE_ITERATIONS` ends it, as on runs 12 and 13; run 14's
+ECO stage kept the untouched wires and did not converge (below). `ECO=0` finishes the routed block
 without the ECO stage (run 14: finishing, GDS and views in 10 min). Every
 stage key holds `THREADS`, and the sign-off steps depend on the finished
 block, so `make signoff-checks` with another thread count than the build's
@@ -157,7 +154,8 @@ rebuilds the block from synthesis (it did so once on run 14 and was stopped
 at placement); the own checks alone are `make -k checks
 CHECK_NETLIST=build/mrg/final/mrg.v`. Runs 11 to 13 routed one pass before the ECO
 stage and then took every wire away after it: run 13 needed eight passes,
-3 h 56 min for the session and 38.3 GB at its peak.
+3 h 56 min for the session and 38.3 GB at its peak. A build through the ECO
+stage is therefore two full routes, more than ten hours on 12 threads.
 
 `make ci` runs `signoff run signoff/mrg.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement (which fails on an
@@ -205,8 +203,9 @@ fails unless reset clears them.
   did not avoid the stop at that pin, which has no new cell near it, and a
   route with no edit at all over the routing stage's clean database stopped
   on DRT-1231 at the same pin at 20%: the router cannot take up its own
-  finished wires there. Runs 12 and 13 took every wire away instead (3 h 44
-  min to clean on run 13), which is what the ECO stage will have to do.
+  finished wires there. The ECO stage's route now takes every wire away
+  again, as on runs 12 and 13 (3 h 44 min to clean on run 13); in that form
+  it has not run on run 14's edits.
 - Timing: setup repair after the tree took the extracted setup from -286.5
   (run 10) to -101.3 ps (run 11), and the ECO stage to -84.1 ps (run 12;
   -89.7 ps once routed clean, run 13). Run 14 without the ECO stage: -94.6
