@@ -207,7 +207,9 @@ the stop belongs to the kept-wire route, not to the ECO's changes. The marker
 warnings and the 1.8 million violations came only with the edits.
 
 The ECO stage therefore did not finish on run 14, and the block was finished
-as the router had left it (below).
+as the router had left it (below). The stage's route now takes every signal
+wire away again, as on runs 12 and 13 (commit d8c857c); in that form it has
+not run on run 14's edits.
 
 After the first pass, as on runs 10 to 13, most violations were M2
 end-of-line keep-outs (12,990) and M2 and M3 rechecks, shorts and spacing
