@@ -292,6 +292,8 @@ signoff/mrg.toml --only ... --out build/so14/NAME``), several side by side:
   mean, had 3 over at SS (worst 62.7 ps) and 3 slew pins.
 - sdc, constrained and exceptions (1 h 42 min, in one run): pass; 108,030
   timed endpoints, 10 exceptions over 1,096 endpoints.
+- lock, design, bench and goals: pass; the bench's 16 items with 23.89 lane
+  cycles per shape.
 - frozen, rebuilt, levels and faults: not applicable (nothing frozen, no
   rebuilt view, no hardened sub-block, no planted fault listed).
 - power and ir: pass; 53.23 mW at TT on the bench's workload, every pin

@@ -47,7 +47,10 @@ the proof against the RTL, power, static drop and the constraint audit pass
 on it; setup misses by 94.6 ps (2,897 endpoints, 68.3 ns), hold by
 46.1 ps at FF (275 endpoints), 62 pins exceed the slew limit at SS, and 44
 port registers the port skew bar (worst 150.7 ps at SS), with no port
-register moved towards the mean since the ECO stage did not run.
+register moved towards the mean since the ECO stage did not run. A route
+with no edit over the clean block stopped on the same pin, so the ECO stage's
+route takes every wire away again, as on runs 12 and 13; in that form it has
+not run on run 14.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
