@@ -321,8 +321,9 @@ placement of the build folder again on 4 threads):
   the check's bar of 53% plus 4 points (run 13: 58.48%); every other item
   passed, the chains and routing layers among them.
 
-Every check of sign-off's configuration thus ran on this layout, in 14
-separate runs, save the record check, which compares a whole run's figures
+Every check of sign-off's configuration thus ran on this layout, in twelve
+separate runs (in one, goals could not run without the bench's figure, and
+passed in the run with the bench), save the record check, which compares a whole run's figures
 with ``runs/signoff.csv`` (still run 10's); there is no single verdict. Only
 slack, electrical and clocks stay open, each with its row in
 ``signoff/pending``, beside the size row of the requirement's cell count.
