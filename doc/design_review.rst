@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed by engineers who had no part in it and were given only
-the requirements and the plan. Each finding below was shown with a worked
-case. The fix is part of the specification, and the last column names the
+The plan was read against the requirements for faults in ordinary
+operation, at limits, errors and mode changes, and against the budgets. Each
+finding below was shown with a worked case. The fix is part of the specification, and the last column names the
 bench run or flow run that covers it. A run named here exists in the bench's
 run list unless the row says otherwise.
 
