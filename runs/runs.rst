@@ -10,7 +10,9 @@ of commit a7faab4, runs 10 to 14 that of commit 55a2734 (run 11 reused run
 router makes one pass over every signal net, and run 13 is run 12's ECO edits
 with that router run to a clean layout; run 14 is that RTL built again from
 synthesis, with hold repaired at the tree, finished without the ECO stage,
-whose route did not converge, and measured by sign-off's checks). Runs 5 to 8 and 10 had no
+whose route did not converge, and measured by sign-off's checks; run 15 is
+run 14's ECO edits with every signal wire routed again to a clean layout).
+Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
 
@@ -43,4 +45,6 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 14  global    3      -120.0     -152.1     -37.2     0          n/a    30,907       Run 14
 14  detail    3      -94.6      -68.0      -54.2     n/a        0      30,907       Run 14
 14  sign-off  3      -94.6      -68.3      -46.1     n/a        0      30,907       Run 14
+15  ECO       3      -70.7      -20.1      -36.4     n/a        0      31,008       Run 15
+15  sign-off  3      -70.7      -20.2      -36.3     n/a        0      31,008       Run 15
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

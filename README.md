@@ -49,12 +49,19 @@ on it; setup misses by 94.6 ps (2,897 endpoints, 68.3 ns), hold by
 port registers the port skew bar (worst 150.7 ps at SS), with no port
 register moved towards the mean since the ECO stage did not run. A route
 with no edit over the clean block stopped on the same pin, so the ECO stage's
-route takes every wire away again, as on runs 12 and 13; in that form it has
-not run on run 14.
+route takes every wire away again, as on runs 12 and 13. Run 15
+(`runs/r15-eco-route.rst`) is run 14's ECO edits routed that way: clean after
+eight passes (3 h 47 min on 12 threads), then finished and taken through
+sign-off's checks in the same way. Setup misses by 70.7 ps at SS (1,245
+endpoints, 20.15 ns), hold by 36.3 ps at SS, 29.0 ps at TT and 26.2 ps at FF
+(11 to 38 endpoints), and 12 pins exceed the slew limit at SS (worst 0.336
+ns); DRC, LVS and the other layout, logic, gate-level, power and drop
+checks pass. Its clocks check and constraint audit had not finished when
+this was written (the record says which did).
 
 ![routed layout of mrg](runs/mrg_route.png)
 
-The picture is the routed layout of run 14 without the supply mesh: the
+The picture is the routed layout of run 15 without the supply mesh: the
 source and motion banks along the north edge in the west half, with their
 pins facing east, the collocated bank below them, and the three lanes to the
 east beside their reference-channel pins. The placement density of run 10
@@ -64,22 +71,22 @@ east beside their reference-channel pins. The placement density of run 10
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 14 (routed clean, no ECO stage): WNS -94.6 ps, TNS -68.3 ns, 2,897 of 53,510 endpoints; run 13 (run 12's ECO edits, routed clean): WNS -89.7 ps, TNS -60.2 ns, 2,680 of 53,510 endpoints; run 12 (one router pass): -84.1 ps, -62.8 ns; run 11 before the ECO stage: -101.3 ps, -66.1 ns; run 10: -286.5 ps, -314.9 ns, no timing repair | sign-off's timing checks on runs 14, 13, 12 and 11; whole sign-off run, run 10 |
-| hold | at SS and FF | run 14 (no ECO stage): -15.0 ps at SS (6 endpoints), -32.8 ps at TT (28), -46.1 ps at FF (275, the scan input of `colloc.ready_q`); run 13: -41.3 ps at SS (30 endpoints, `rst_n` to `reset_tree[0]`), -43.5 ps at FF (31 endpoints, the scan input of `colloc.ready_q`); run 12: -43.7 and -48.7 ps; run 11 before the ECO stage: -108.2 ps at SS, -101.3 ps at FF, 6,470 and 10,317 endpoints, no hold repair | sign-off's timing checks on runs 14, 13, 12 and 11 |
-| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 14 (no ECO stage): insertion 296.4 to 546.9 ps at SS, late skew 250.5 ps; 298 of 1,344 port flops more than 30 ps from the mean, worst 156.0 ps; sign-off on run 14: 44 of 1,371 port registers beyond 47.15 ps at SS (worst 150.7 ps, `colloc.ready_q`), 1 clock pin over 60 ps of slew at TT; run 12: insertion 282 to 496 ps at SS, late skew 214 ps; 321 of 1,344 port flops more than 30 ps from the mean, worst 61.6 ps; run 11 before the ECO stage: 201, worst 116.3 ps (`colloc.ready_q`); sign-off on run 12: 3 of 1,354 port registers beyond its 47.15 ps bar at SS (worst 62.7 ps), 3 clock pins over 60 ps of slew at TT (221.8 ps at `colloc.ready_q`; run 10: 6 port registers, 31 pins) | extracted runs 14, 12 and 11, own clock report; sign-off's clocks check, runs 14, 12 and 10 |
+| core clock, setup | 943 ps at SS 0.63 V 100 C, 5% OCV | run 15 (run 14 through the ECO stage, routed clean): WNS -70.7 ps, TNS -20.15 ns, 1,245 of 53,510 endpoints; run 14 (routed clean, no ECO stage): WNS -94.6 ps, TNS -68.3 ns, 2,897 of 53,510 endpoints; run 13 (run 12's ECO edits, routed clean): WNS -89.7 ps, TNS -60.2 ns, 2,680 of 53,510 endpoints; run 12 (one router pass): -84.1 ps, -62.8 ns; run 11 before the ECO stage: -101.3 ps, -66.1 ns; run 10: -286.5 ps, -314.9 ns, no timing repair | sign-off's timing checks on runs 15, 14, 13, 12 and 11; whole sign-off run, run 10 |
+| hold | at SS and FF | run 15 (after the ECO stage): -36.3 ps at SS (11 endpoints, `ref_rsp_data[237]` to a lane's response samples), -29.0 ps at TT (14), -26.2 ps at FF (38, a list builder's address register to a motion SRAM's address input); run 14 (no ECO stage): -15.0 ps at SS (6 endpoints), -32.8 ps at TT (28), -46.1 ps at FF (275, the scan input of `colloc.ready_q`); run 13: -41.3 ps at SS (30 endpoints, `rst_n` to `reset_tree[0]`), -43.5 ps at FF (31 endpoints, the scan input of `colloc.ready_q`); run 12: -43.7 and -48.7 ps; run 11 before the ECO stage: -108.2 ps at SS, -101.3 ps at FF, 6,470 and 10,317 endpoints, no hold repair | sign-off's timing checks on runs 15, 14, 13, 12 and 11 |
+| clock tree | one gate per lane, SRAMs on the register tree, port flops at the mean arrival | run 15 (after the ECO stage): insertion 297.7 to 506.1 ps at SS, late skew 208.4 ps; 189 of 1,344 port flops more than 30 ps from the mean, worst 69.5 ps; not yet through sign-off's clocks check; run 14 (no ECO stage): insertion 296.4 to 546.9 ps at SS, late skew 250.5 ps; 298 of 1,344 port flops more than 30 ps from the mean, worst 156.0 ps; sign-off on run 14: 44 of 1,371 port registers beyond 47.15 ps at SS (worst 150.7 ps, `colloc.ready_q`), 1 clock pin over 60 ps of slew at TT; run 12: insertion 282 to 496 ps at SS, late skew 214 ps; 321 of 1,344 port flops more than 30 ps from the mean, worst 61.6 ps; run 11 before the ECO stage: 201, worst 116.3 ps (`colloc.ready_q`); sign-off on run 12: 3 of 1,354 port registers beyond its 47.15 ps bar at SS (worst 62.7 ps), 3 clock pins over 60 ps of slew at TT (221.8 ps at `colloc.ready_q`; run 10: 6 port registers, 31 pins) | extracted runs 15, 14, 12 and 11, own clock report; sign-off's clocks check, runs 14, 12 and 10 |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload`, commit 55a2734 |
 | first result beat after last prediction beat | at most 8 cycles | at most 7 (4 + lanes), asserted in every bench run | bench, commit 55a2734 |
 | coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off, run 10 |
 | mutants | sign-off's bars | 93.3% and 95% caught; the three survivors are equivalent (below) | sign-off, run 10 |
 | cells | about 47,000 | 132,345 at synthesis with 3 lanes (lock allows 141,000) | run 10, commit 55a2734 |
 | outline | 3:2 rectangle, 53% | 286.74 x 191.16 um, 53.13% at floorplan | run 10, commit 55a2734 |
-| SLVT share | at most 35% of cells | 6.99% (run 12: 8.09%, run 10: 6.44%) | own check, run 14 final netlist |
-| flops behind clock gates | at least 90% | 99.35% | own check, run 14 final netlist |
-| idle power | at most 15% of full load | 9.0% (full load 32.786 mW of standard cells, with the extracted parasitics; run 12: 9.1%) | own check, run 14 final netlist |
-| one lane busy | at most 45% of full load | 17.2% (same; run 12: 17.5%) | own check, run 14 final netlist |
-| scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through, the hold cells on the scan paths included | own check, run 14 final netlist |
-| four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 14 final netlist |
-| static IR drop | 3% per rail | 0.53% on VDD, 0.62% on VSS (run 10: the same) | sign-off's ir check, run 14 |
+| SLVT share | at most 35% of cells | 7.78% (run 14: 6.99%, run 12: 8.09%, run 10: 6.44%) | own check, run 15 final netlist |
+| flops behind clock gates | at least 90% | 99.35% | own check, run 15 final netlist |
+| idle power | at most 15% of full load | 9.1% (full load 33.057 mW of standard cells, with the extracted parasitics; run 14: 9.0%) | own check, run 15 final netlist |
+| one lane busy | at most 45% of full load | 17.4% (same; run 14: 17.2%) | own check, run 15 final netlist |
+| scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through, the hold cells on the scan paths included | own check, run 15 final netlist |
+| four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 15 final netlist |
+| static IR drop | 3% per rail | 0.62% at the worst rail (run 14: 0.53% on VDD, 0.62% on VSS) | sign-off's ir check, run 15 |
 | routing, DRC, LVS | clean | run 14 (router to clean in eight passes, no ECO stage): routing 0 shorts, 0 rule violations, no open net; LVS and DRC pass (DRC on 116 of 580 windows; 67,613 markers in 19 rules not judged); run 13 (run 12's ECO edits, router to clean in eight passes): sign-off's routing check 0 shorts, 0 rule violations, no open net; LVS 0 shorts, 0 opens; DRC: the kit's deck found nothing that sign-off judges on 116 of the die's 580 windows, which sign-off samples (69,411 markers lie in 19 rules that it does not judge); runs 10 to 12, one router pass each, left about 43,000 violations | sign-off's routing, lvs and drc checks, runs 14 and 13 |
 
 The lock sets `cells` to 94,000, twice the planned 47,000, so the sign-off
@@ -208,12 +215,21 @@ fails unless reset clears them.
   on DRT-1231 at the same pin at 20%: the router cannot take up its own
   finished wires there. The ECO stage's route now takes every wire away
   again, as on runs 12 and 13 (3 h 44 min to clean on run 13); in that form
-  it has not run on run 14's edits.
+  it routed run 14's edits to a clean layout in eight passes and 3 h 47 min
+  (run 15).
 - Timing: setup repair after the tree took the extracted setup from -286.5
   (run 10) to -101.3 ps (run 11), and the ECO stage to -84.1 ps (run 12;
   -89.7 ps once routed clean, run 13). Run 14 without the ECO stage: -94.6
   ps, 2,897 endpoints, worst from a lane's candidate read register into its
-  ranker's held scores. The
+  ranker's held scores; run 15, run 14 through the ECO stage: -70.7 ps,
+  1,245 endpoints, 20.15 ns. On run 15, 992 of the misses run from a lane's
+  SAD unit output into its ranker and result registers: the beat's SAD is
+  added to the candidate's cost, ranked, and the ranking passed on to the
+  result registers in one cycle. Taking each endpoint's clock skew out of
+  its slack (from sign-off's timing table) leaves 416 endpoints failing,
+  worst -70.8 ps (run 14: 2,277, worst -112.6 ps), so the tree does not
+  explain the rest: the logic itself is too long for the period, and no ECO
+  of this block will close it. The
   ECO's own estimate read -29.5 ps: it times its edits on the old wires and
   the new cells' nets without wires, and every net is routed again after it.
   The worst paths end in the history table's registers. Its hold cells (14,204
@@ -253,15 +269,19 @@ fails unless reset clears them.
   carries a via stack from M2 to M9.
 - Floorplan check on the routed block: fails on runs 12 and 13 with 58.48%
   utilisation against its bar of 53% plus 4 points (run 10's routed block
-  passed), and on run 14 with 57.00%. The ECO stage's hold cells took the
+  passed), on run 14 with 57.00% and on run 15 with 57.19%. The ECO stage's hold cells took the
   area up by 4.9% on run 12; run 14's hold cells went in at the tree.
-- Slew: 62 pins over the limit at SS on run 14 without the ECO stage, 69
+- Slew: 12 pins over the limit at SS on run 15 (worst 0.336 ns), after the
+  ECO stage's slew repair on the extracted parasitics; 62 on run 14 without the ECO stage, 69
   on run 13 and 84 on run 12 (48 on run 11 before the ECO stage, 237 on run
   10 without repair), worst 0.50 ns against 0.32; on run 13 one ECO hold cell
   drove 24.9 fF against its 23.0 fF limit. The global routing stage repairs
   slew on its own estimate; the ECO stage's edits now end with a slew repair
-  on the extracted parasitics, which no finished layout has yet had.
-- Port flops: on run 14, finished without the ECO stage, 298 of 1,344 lie
+  on the extracted parasitics, which run 15 is the first finished layout to
+  have had.
+- Port flops: on run 15, after the ECO stage, 189 of 1,344 lie more than 30
+  ps from the mean, the worst 69.5 ps (the flow's own report; sign-off's
+  clocks check had not finished on it). On run 14, finished without the ECO stage, 298 of 1,344 lie
   more than 30 ps from the mean and sign-off finds 44 over its bar at SS
   (worst 150.7 ps, `colloc.ready_q`). 321 of 1,344 lay more than 30 ps from
   the mean clock arrival on run 12's routed block (201 on run 11), the worst 61.6 ps (116.3 ps on run
