@@ -228,8 +228,8 @@ the edits had not touched and, once that net's wire was taken away too,
 reported about 1.8 million violations at 30% of its first pass. A route with
 no edit at all over the routing stage's clean block stopped on the same pin,
 so on this block the router does not take up its own finished wires, and the
-stage takes them all away again (not yet run in this form on run 14's
-edits). ``ECO=0`` finishes the routed block without the stage. On run 11,
+stage takes them all away again (run 15, run 14's edits in this form:
+eight passes, 3 h 47 min, 37.3 GB at its peak). ``ECO=0`` finishes the routed block without the stage. On run 11,
 with 14,000 new cells over a router pass that had left 42,416 violations, the
 kept wires had stopped the router on DRT-1231 too, and it had used
 37.7 GB at a fifth of its first pass. Its steps:
