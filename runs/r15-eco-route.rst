@@ -109,8 +109,10 @@ the build folder, not kept). Every check below ran on run 15's files:
 - power (53.44 mW at TT on ``test=workload``) and ir (0.62% at its worst):
   pass.
 - routing: the first run stopped with an error, since the kernel killed one
-  of its router processes for memory (8.9 GB) beside the other checks; it
-  was run again alone (below).
+  of its router processes for memory (8.9 GB) beside the other checks. Run
+  again beside only the clocks check and the audit (17 minutes): 0 shorts, 0
+  rule violations, 0 of 147,073 signal nets open, wire length 1.0644 million um:
+  pass.
 - clocks and the constraint audit (sdc, constrained, exceptions) were
   started beside the others; see below for what had finished when this
   record was written.

@@ -87,7 +87,7 @@ east beside their reference-channel pins. The placement density of run 10
 | scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through, the hold cells on the scan paths included | own check, run 15 final netlist |
 | four-state reset | no control output unknown | pass on RTL and netlist (the netlist after the test's change for gate-level pessimism, below) | own check, run 15 final netlist |
 | static IR drop | 3% per rail | 0.62% at the worst rail (run 14: 0.53% on VDD, 0.62% on VSS) | sign-off's ir check, run 15 |
-| routing, DRC, LVS | clean | run 14 (router to clean in eight passes, no ECO stage): routing 0 shorts, 0 rule violations, no open net; LVS and DRC pass (DRC on 116 of 580 windows; 67,613 markers in 19 rules not judged); run 13 (run 12's ECO edits, router to clean in eight passes): sign-off's routing check 0 shorts, 0 rule violations, no open net; LVS 0 shorts, 0 opens; DRC: the kit's deck found nothing that sign-off judges on 116 of the die's 580 windows, which sign-off samples (69,411 markers lie in 19 rules that it does not judge); runs 10 to 12, one router pass each, left about 43,000 violations | sign-off's routing, lvs and drc checks, runs 14 and 13 |
+| routing, DRC, LVS | clean | run 15 (run 14's ECO edits, router to clean in eight passes): routing 0 shorts, 0 rule violations, 0 of 147,073 nets open; LVS and DRC pass (DRC on 116 of 580 windows; 67,204 markers in 19 rules not judged); run 14 (router to clean in eight passes, no ECO stage): routing 0 shorts, 0 rule violations, no open net; LVS and DRC pass (DRC on 116 of 580 windows; 67,613 markers in 19 rules not judged); run 13 (run 12's ECO edits, router to clean in eight passes): sign-off's routing check 0 shorts, 0 rule violations, no open net; LVS 0 shorts, 0 opens; DRC: the kit's deck found nothing that sign-off judges on 116 of the die's 580 windows, which sign-off samples (69,411 markers lie in 19 rules that it does not judge); runs 10 to 12, one router pass each, left about 43,000 violations | sign-off's routing, lvs and drc checks, runs 15, 14 and 13 |
 
 The lock sets `cells` to 94,000, twice the planned 47,000, so the sign-off
 size bar is 141,000; the requirement's figure of about 47,000 is not met
