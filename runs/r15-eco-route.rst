@@ -114,8 +114,10 @@ the build folder, not kept). Every check below ran on run 15's files:
   rule violations, 0 of 147,073 signal nets open, wire length 1.0644 million um:
   pass.
 - clocks and the constraint audit (sdc, constrained, exceptions) were
-  started beside the others; see below for what had finished when this
-  record was written.
+  started beside the others at the start and had not finished two hours
+  later, when this record was written (run 14's took 1 h 49 min and 1 h 42
+  min). They have no result on run 15: the clocks row in signoff/pending
+  keeps run 14's figures, and the audit passed last on run 14.
 
 The setup misses by endpoint group (sign-off's timing table at SS in the
 functional mode, read by a script that is not part of the project). The

@@ -56,8 +56,8 @@ sign-off's checks in the same way. Setup misses by 70.7 ps at SS (1,245
 endpoints, 20.15 ns), hold by 36.3 ps at SS, 29.0 ps at TT and 26.2 ps at FF
 (11 to 38 endpoints), and 12 pins exceed the slew limit at SS (worst 0.336
 ns); DRC, LVS and the other layout, logic, gate-level, power and drop
-checks pass. Its clocks check and constraint audit had not finished when
-this was written (the record says which did).
+checks pass. Its clocks check and constraint audit did not finish within
+the working session and have no result on it.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
