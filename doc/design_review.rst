@@ -123,9 +123,9 @@ Run 6 placed the stage registers' load enable 198 ps short: the slot's end
 (``advance``) took 610 ps of logic, then five buffer levels to about 3,300
 registers a lane. We now build the slot's end from registered copies of its
 terms and load the stage registers on ``stage_shift``, the slot's end of a
-lane that holds a shape. An engineer outside the design reviewed the change,
-read every copied update rule against the register it copies, and ran the old
-and new lane side by side under random traffic and resets (39 M cycles, 27,539
+lane that holds a shape. We checked the change in two ways: every copied
+update rule was read against the register that it copies, and the old and new
+lane ran side by side under random traffic and resets (39 M cycles, 27,539
 resets) without a difference at the outputs or in the stage registers.
 
 .. list-table::

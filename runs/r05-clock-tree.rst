@@ -61,9 +61,9 @@ Fix
   hand-off. Each of these is a superset of the old enable, so the registers
   take the same values in every cycle. The bench passes unchanged (16 of 16,
   23.89 cycles per shape per lane).
-- The change was reviewed by an engineer outside the design, who confirmed
-  that no register changes state in a cycle where it did not before, and
-  pointed out that the gate's level in the tree does not by itself decide
+- The change was checked by reading each new enable against the old one:
+  no register changes state in a cycle where it did not before. The same
+  reading showed that the gate's level in the tree does not by itself decide
   the enable slack, which led to the second item above.
 
 Splitting each large gate into clones of at most 48 sinks was tried in a
