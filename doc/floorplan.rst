@@ -61,29 +61,43 @@ limit.
 SRAMs
 -----
 
-Every SRAM is mirrored (``MY``) so that its pins, all on one edge, face east
-towards the lanes. The banks stand in one row flush with the core top, in data
-flow order from the west:
+The banks stand in facing pairs flush with the core top, in data flow order
+from the west: the source pair, then motion banks 0 and 1, then motion banks 2
+and 3, and then the lanes. In each pair the west bank is mirrored (``MY``) so
+that its pins face east, and the east bank is not (``R0``), so that both pin
+edges face one channel between them. That channel holds the logic that the
+pair serves (the source loader and read arbiter, or the motion arbiter and the
+part of the crossbar that reads the pair), the SRAM hold buffers and the
+registers behind the pins. The backs of two pairs face each other across the
+two halos alone, with no rows between them. The collocated bank stands under
+source bank 0, one gap of two halos below it, with its pins facing east into
+the open core. Banks are found by master and instance name (``*source*``,
+``*motion*``, ``*colloc*``), so the script holds no instance list.
 
-- a strip of one channel width at the west edge for the source and collocated
-  loaders, beside their west pins;
-- source banks 0 and 1;
-- motion banks 0 to 3, under the decided-motion pins;
-- the lanes, which take the rest of the width and the band under the banks.
+Up to run 15 the six large banks stood in one row with every pin edge facing
+the back of the next bank across a channel of 5.42 um. Each bank's 266
+signals then had to leave over the banks or down that channel, which also held
+the bank's hold buffers.
 
-The collocated bank sits under source bank 0, one channel below it. Banks are
-found by master and instance name (``*source*``, ``*motion*``, ``*colloc*``),
-so the script holds no instance list.
+The M9 strap pairs are centred on every bank and every channel (power grid,
+below), so the sizes follow from the strap pitch p and the bank width w
+(16.72 um):
 
-Each bank is followed by a channel of 5.4 um beside its pin edge, rounded up to
-5.42 um so that the bank pitch is a whole number of sites. A
-``fakeram_256x128`` has 138 inputs over 44.4 um of that edge, one for each
-1.2 rows. These SRAMs need about 50 ps of hold at every corner, which is about
-five ``BUFx2`` (0.27 um wide) an input, 1.35 um of row for each input or 1.13 um
-a row. At the placement density of 0.6 that takes 1.9 um. The halo of 1.08 um on
-either side brings this to 4.1 um, and 5.42 um leaves room for the first
-register or multiplexer behind the pins. Rows inside a halo are removed, so no
-cell can sit there.
+- channel: 2p - w = 21.08 um at p = 18.9 um;
+- gap between pairs: p - w = 2.18 um, at least the two halos of 1.08 um;
+- pair pitch: 3p = 56.7 um, so the three pairs end 168.97 um from the core's
+  west edge and the lanes take the remaining 115.58 um of the width and the
+  band under the banks.
+
+A ``fakeram_256x128`` has 138 inputs over 44.4 um of its pin edge. These SRAMs
+need about 50 ps of hold at every corner, which is about five ``BUFx2`` (0.27 um
+wide) an input, 1.35 um of row for each input or 1.13 um a row for each bank,
+so a channel that serves two banks needs 2.3 um of row width for hold buffers,
+3.8 um at the placement density of 0.6. Between the halos the channel has
+18.92 um of rows, which leaves the rest for the registers behind the pins and
+the logic of the pair. The channel's vertical tracks (M3, M5 and M7) number
+about 1,300 against the 532 signal pins that face it, and its signals can also
+leave east over the banks on M6, since the banks' blockages end at M4.
 
 Positions are whole sites in x and multiples of the 0.048 um M4 track pitch in
 y, so the SRAM pins land on M4 tracks. A bank flush with the core top

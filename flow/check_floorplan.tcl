@@ -86,19 +86,30 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $macros] == $target_srams}] "[llength $macros] SRAMs placed ($target_srams planned)"
 
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
-set channel [expr {round($channel_width * [$block getDbUnitsPerMicron])}]
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
 
-  # Pins facing the lanes, on the east edge
-  set inward 0
+  # Pins on one side edge, east or west
+  set east 0
+  set west 0
+  set elsewhere 0
   foreach iterm [$macro getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getBBox] xMax] != [$box xMax]} {
-      incr inward
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMax] == [$box xMax]} {
+      incr east
+    } elseif {[$pin xMin] == [$box xMin]} {
+      incr west
+    } else {
+      incr elsewhere
     }
   }
-  verdict [expr {$inward == 0}] "$name ([$macro getOrient]) has its pins on its east edge ($inward elsewhere)"
+  set side [expr {$east > 0 ? "east" : "west"}]
+  verdict [expr {$elsewhere == 0 && ($east == 0 || $west == 0)}] \
+    "$name ([$macro getOrient]) has its pins on its $side edge ($east east, $west west, $elsewhere elsewhere)"
 
   # No row and no cell within the halo
   set low_x [expr {[$box xMin] - $halo}]
@@ -117,12 +128,23 @@ foreach macro $macros {
   }
   verdict [expr {$intruders == 0}] "$name keeps rows and cells $macro_halo um away ($intruders inside)"
 
-  # Channel beside the pin edge
-  set reach [expr {[$core xMax] - [$box xMax]}]
+  # Channel beside the pin edge, two strap pitches less a bank wide, up to the next macro or the core edge
+  set channel_width [expr {2 * $strap_pitch - [microns [expr {[$box xMax] - [$box xMin]}]]}]
+  set channel [expr {round($channel_width * [$block getDbUnitsPerMicron])}]
+  if {$side eq "east"} {
+    set reach [expr {[$core xMax] - [$box xMax]}]
+  } else {
+    set reach [expr {[$box xMin] - [$core xMin]}]
+  }
   foreach other $macros {
     set other_box [$other getBBox]
-    if {$other ne $macro && [$other_box xMin] >= [$box xMax] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+    if {$other eq $macro || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
+      continue
+    }
+    if {$side eq "east" && [$other_box xMin] >= [$box xMax]} {
       set reach [expr {min($reach, [$other_box xMin] - [$box xMax])}]
+    } elseif {$side eq "west" && [$other_box xMax] <= [$box xMin]} {
+      set reach [expr {min($reach, [$box xMin] - [$other_box xMax])}]
     }
   }
   verdict [expr {$reach >= $channel - 1}] [format "%s has %.2f um beside its pin edge (at least %.2f)" $name [microns $reach] $channel_width]

@@ -172,9 +172,14 @@ foreach entry $macro_clocks {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  # Beside the pin edge, on the east side of the mirrored SRAM
+  # Beside the pin edge, east of a mirrored SRAM and west of one that is not
   set macro_box [$inst getBBox]
-  $buffer setLocation [expr {[$macro_box xMax] + [ord::microns_to_dbu 1.0]}] [expr {int($pin_y)}]
+  if {[$inst getOrient] eq "MY"} {
+    set buffer_x [expr {[$macro_box xMax] + [ord::microns_to_dbu 1.0]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - [ord::microns_to_dbu 1.0] - [$macro_clock_buffer getWidth]}]
+  }
+  $buffer setLocation $buffer_x [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
   puts [format "%s clock from %s through %s, leaf driver %.1f um away" $inst_name \
     [$source_net getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]

@@ -13,10 +13,10 @@ proc banks {pattern} {
 
 # A bank goes on the M4 track pitch in y, which puts its pins on tracks. y is rounded down so
 # that a bank flush with the core top stays inside it. x is a whole number of sites, since the
-# bank pitch is.
-proc place_bank {name x y} {
+# strap pitch is.
+proc place_bank {name x y orientation} {
   set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
-  place_macro -macro_name $name -location [list $x $y] -orientation MY
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
 proc macro_box {name} {
@@ -32,41 +32,45 @@ set core_right [ord::dbu_to_microns [$core_box xMax]]
 set core_top [ord::dbu_to_microns [$core_box yMax]]
 
 # SRAMS
-# Every bank is mirrored so that its pin edge faces east, towards the lanes. A channel of
-# channel_width, rounded up to whole sites, lies beside each pin edge for the hold buffers of
-# that bank. The source banks come first from the west edge, after a strip for the loaders,
-# then the motion banks, all flush with the core top. The lanes take the rest of the width.
+# The banks stand in facing pairs flush with the core top: the source pair at the west edge, then
+# the two motion pairs. The first bank of a pair is mirrored so that its pins face east, the
+# second is not, so both pin edges face one channel that holds the logic of the pair. The backs
+# of two pairs face each other across the halos alone. The M9 strap pairs repeat at
+# strap_pitch and are centred on every bank and every channel, which makes the channel two
+# pitches less a bank wide and the gap between pairs one pitch less a bank.
 set source_names [banks $source_banks]
 set motion_names [banks $motion_banks]
 set colloc_names [banks $colloc_banks]
 
 set bank_width [ord::dbu_to_microns [[[$block findInst [lindex $motion_names 0]] getMaster] getWidth]]
-set bank_pitch [expr {ceil(($bank_width + $channel_width) / 0.054 - 1e-6) * 0.054}]
-
-set x [expr {$core_left + $channel_width}]
-foreach name [concat $source_names $motion_names] {
-  set height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
-  place_bank $name $x [expr {$core_top - $height}]
-  set x [expr {$x + $bank_pitch}]
+set channel_width [expr {2 * $strap_pitch - $bank_width}]
+set pair_gap [expr {$strap_pitch - $bank_width}]
+if {$pair_gap < 2 * $macro_halo} {
+  error [format "a strap pitch of %.3f um leaves %.3f um between pairs, less than two halos" $strap_pitch $pair_gap]
 }
-set lane_left $x
 
+set x $core_left
+foreach {first second} [concat $source_names $motion_names] {
+  set height [ord::dbu_to_microns [[[$block findInst $first] getMaster] getHeight]]
+  place_bank $first $x [expr {$core_top - $height}] MY
+  place_bank $second [expr {$x + $bank_width + $channel_width}] [expr {$core_top - $height}] R0
+  set x [expr {$x + 3 * $strap_pitch}]
+}
+set lane_left [expr {[lindex [macro_box $second] 2] + $macro_halo}]
+
+# The collocated bank stands under source bank 0, its pins facing east into the open core
 set column_bottom [lindex [macro_box [lindex $source_names 0]] 1]
-set column_left [lindex [macro_box [lindex $source_names 0]] 0]
 foreach name $colloc_names {
   set height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
-  set column_bottom [expr {$column_bottom - $channel_width - $height}]
-  place_bank $name $column_left $column_bottom
+  set column_bottom [expr {$column_bottom - 2 * $macro_halo - $height}]
+  place_bank $name $core_left $column_bottom MY
 }
 
-puts [format "Lanes %.2f um wide from x = %.2f um" [expr {$core_right - $lane_left}] $lane_left]
+puts [format "Channels %.2f um, pairs %.2f um apart, lanes %.2f um wide from x = %.2f um" \
+  $channel_width $pair_gap [expr {$core_right - $lane_left}] $lane_left]
 
 # SUPPLY STRAPS
-# The M9 pairs repeat at half the bank pitch, centred on every bank and every channel, so that
-# the short rows in each channel reach both supplies.
-set strap_pitch [expr {$bank_pitch / 2.0}]
-set channel_centre [expr {$core_left + $channel_width / 2.0}]
-set strap_offset [expr {fmod($channel_centre - ($strap_spacing + $strap_width) / 2.0 - $core_left, $strap_pitch)}]
+set strap_offset [expr {fmod($bank_width / 2.0 - ($strap_spacing + $strap_width) / 2.0, $strap_pitch)}]
 
 # PINS
 proc spread_pins {ports edge low high} {

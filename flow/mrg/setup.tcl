@@ -10,7 +10,6 @@ set utilisation 0.53
 set aspect_ratio 1.5
 set core_margin 1.08
 set macro_halo 1.08
-set channel_width 5.4
 
 # PINS
 set pin_layer_horizontal M4
@@ -22,12 +21,13 @@ set clock_layers M4-M7
 set routing_adjustment 0.25
 
 # POWER GRID
+set strap_pitch 18.9
 set strap_width 1.2
 set strap_spacing 0.6
 set mesh_width 0.1
 set mesh_pitch 2.16
 set cut_pitch 0.114
-set stack_columns 3
+set stack_columns 2
 set rail_cut_pitch 0.54
 
 # PLACEMENT
