@@ -15,6 +15,10 @@ check_supplies
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+source $flow_dir/clock_report.tcl
+
+# LATENCY BALANCE
+source $flow_dir/$block_name/clock_balance.tcl
 
 # SCAN ORDER
 # The chains were stitched by location before the tree existed. They are stitched again by leaf
