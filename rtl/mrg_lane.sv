@@ -920,17 +920,33 @@ module mrg_lane #(
   // SAD
   // Control beside each beat
   logic [7:0]  beat_side;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0]  middle_side;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        middle_prediction;
+  logic        middle_odd;
+  logic [19:0] score_offset;
   logic        score_valid;
-  logic [13:0] score_sad;
+  logic [19:0] score_total;
   logic [7:0]  score_side;
   logic        score_prediction;
   logic [3:0]  score_beat;
   logic        score_first;
   logic        score_last;
   logic        score_shape;
+  logic [19:0] head_term;
 
   assign beat_side = {burst_prediction[burst_head], beat_count, beat_count == 4'd0, beat_last, burst_shape[burst_head]};
+  assign middle_prediction = middle_side[7];
+  assign middle_odd = middle_side[3];
   assign {score_prediction, score_beat, score_first, score_last, score_shape} = score_side;
+
+  // COST
+  // A template beat leaves as its SAD alone. Prediction beat 0 adds its SAD to
+  // the rate term, and beat 1 adds its own to beat 0's cost. That cost is still
+  // in the SAD unit's output register, because the two prediction beats of a
+  // candidate follow each other on the channel.
+  assign score_offset = ~middle_prediction ? 20'd0 : middle_odd ? score_total : head_term;
 
   mrg_sad16 #(
     .SIDE_WIDTH (8)
@@ -941,10 +957,12 @@ module mrg_lane #(
     .in_valid  (response_valid),
     .reference (response_samples),
     .source    (source_samples),
-    .in_side   (beat_side),
-    .out_valid (score_valid),
-    .sad       (score_sad),
-    .out_side  (score_side)
+    .in_side     (beat_side),
+    .middle_side (middle_side),
+    .offset      (score_offset),
+    .out_valid   (score_valid),
+    .total       (score_total),
+    .out_side    (score_side)
   );
 
   // TEMPLATE SORT
@@ -957,7 +975,7 @@ module mrg_lane #(
     .rst           (rst),
     .scan_en       (scan_en),
     .in_valid      (score_valid & ~score_prediction),
-    .in_cost       (score_sad),
+    .in_cost       (score_total[13:0]),
     .in_index      (score_beat),
     .in_first      (score_first),
     .in_last       (score_last),
@@ -982,9 +1000,10 @@ module mrg_lane #(
 
   candidate_t                    arriving_candidate;
   candidate_t                    head;
-  logic [19:0]                   head_term;
   logic [QUEUE_DEPTH-1:0]        candidate_write;
   logic [QUEUE_DEPTH-1:0]        candidate_read;
+  logic [QUEUE_DEPTH-1:0]        term_read;
+  logic                          term_pop;
   logic [2:0]                    candidate_fill;
   logic                          candidate_pop;
   logic [QUEUE_DEPTH-1:0]        term_slot;
@@ -1033,12 +1052,18 @@ module mrg_lane #(
     assign candidate_term[e] = term;
   end
 
+  // The rate term is read one beat ahead of the rest of the entry, since a
+  // candidate's beat 0 reaches the cost adder while the candidate before it is
+  // still being ranked. Its read pointer moves on as each beat 0 leaves the
+  // SAD unit.
   always_comb begin
     head = '0;
     head_term = '0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (candidate_read[e]) begin
         head = head | candidate[e];
+      end
+      if (term_read[e]) begin
         head_term = head_term | candidate_term[e];
       end
     end
@@ -1048,6 +1073,7 @@ module mrg_lane #(
     if (rst) begin
       candidate_write <= QUEUE_DEPTH'(1);
       candidate_read <= QUEUE_DEPTH'(1);
+      term_read <= QUEUE_DEPTH'(1);
       candidate_fill <= '0;
     end else begin
       if (candidate_push) begin
@@ -1055,6 +1081,9 @@ module mrg_lane #(
       end
       if (candidate_pop) begin
         candidate_read <= {candidate_read[QUEUE_DEPTH-2:0], candidate_read[QUEUE_DEPTH-1]};
+      end
+      if (term_pop) begin
+        term_read <= {term_read[QUEUE_DEPTH-2:0], term_read[QUEUE_DEPTH-1]};
       end
       candidate_fill <= candidate_fill + {2'd0, candidate_push} - {2'd0, candidate_pop};
     end
@@ -1116,57 +1145,30 @@ module mrg_lane #(
   assign term_write = product_valid;
   assign term_slot = product_slot;
 
-  // COST
-  // Beat 0 adds its SAD to the rate term. Beat 1 adds its SAD to that sum and
-  // is ranked in the same cycle.
-  logic        cost_clock;
-  logic [19:0] cost_base;
-  logic [19:0] cost_offset;
-  logic [19:0] cost_value;
-  logic        base_load;
-  logic        rank_insert;
-
-  assign base_load = score_valid & score_prediction & ~score_beat[0];
-  assign rank_insert = score_valid & score_prediction & score_beat[0];
-  assign candidate_pop = rank_insert;
-  assign cost_offset = score_beat[0] ? cost_base : head_term;
-
-  mrg_cost cost_unit (
-    .offset (cost_offset),
-    .sad    (score_sad),
-    .cost   (cost_value)
-  );
-
-  mrg_clock_gate cost_gate (
-    .clk     (clk),
-    .enable  (base_load | rst),
-    .scan_en (scan_en),
-    .gclk    (cost_clock)
-  );
-
-  always_ff @(posedge cost_clock) begin
-    cost_base <= cost_value;
-  end
-
   // RANKING
-  logic [3:0][109:0] rank_next;
+  // The ranker compares the registered cost of beat 1. The result registers
+  // load from the ranker's own registers in a later cycle, so neither the cost
+  // adder nor the result load shares the cycle of the compare and insert.
+  logic              rank_insert;
+  logic [3:0][109:0] rank_entry;
   logic [7:0]        rank_tag;
   logic [3:0]        rank_length;
-  logic [7:0]        header_tag;
-  logic [3:0]        header_length;
-  logic              rank_done;
   logic              rank_clock;
 
+  assign rank_insert = score_valid & score_prediction & score_beat[0];
+  assign candidate_pop = rank_insert;
+  assign term_pop = score_valid & score_prediction & ~score_beat[0];
+
   mrg_rank4 ranker (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .insert     (rank_insert),
-    .first      (head.first),
-    .cost       (cost_value),
-    .index      (head.index),
-    .motion     (head.motion),
-    .next_entry (rank_next)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .insert  (rank_insert),
+    .first   (head.first),
+    .cost    (score_total),
+    .index   (head.index),
+    .motion  (head.motion),
+    .entry   (rank_entry)
   );
 
   mrg_clock_gate rank_gate (
@@ -1181,15 +1183,13 @@ module mrg_lane #(
     rank_length <= head.length;
   end
 
-  assign header_tag = rank_insert ? head.tag : rank_tag;
-  assign header_length = rank_insert ? head.length : rank_length;
-
   // RESULT
-  // A finished ranking goes straight to the result registers, or waits in the
-  // ranker while an earlier result is untaken. Prediction requests of a shape
-  // start only while fewer than two results are owed, which frees the ranker
-  // before the next shape's first cost.
+  // A finished ranking waits in the ranker until the result registers are
+  // free. Prediction requests of a shape start only while fewer than two
+  // results are owed, which frees the ranker before the next shape's first
+  // cost.
   logic              finish;
+  logic              ranked;         // a finished ranking waits in the ranker
   logic              result_load;
   logic [7:0]        result_tag;
   logic [3:0]        result_length;
@@ -1198,7 +1198,7 @@ module mrg_lane #(
   logic              result_clock;
 
   assign finish = rank_insert & head.last;
-  assign result_load = (finish | rank_done) & ~rs_valid;
+  assign result_load = ranked & ~rs_valid;
 
   mrg_clock_gate result_gate (
     .clk     (clk),
@@ -1208,14 +1208,14 @@ module mrg_lane #(
   );
 
   always_ff @(posedge result_clock) begin
-    result_tag <= header_tag;
-    result_length <= header_length;
-    result_entry <= rank_next;
-    if (rank_next[3][109]) begin
+    result_tag <= rank_tag;
+    result_length <= rank_length;
+    result_entry <= rank_entry;
+    if (rank_entry[3][109]) begin
       result_count <= 3'd4;
-    end else if (rank_next[2][109]) begin
+    end else if (rank_entry[2][109]) begin
       result_count <= 3'd3;
-    end else if (rank_next[1][109]) begin
+    end else if (rank_entry[1][109]) begin
       result_count <= 3'd2;
     end else begin
       result_count <= 3'd1;
@@ -1225,7 +1225,7 @@ module mrg_lane #(
   always_ff @(posedge lane_clock) begin
     if (rst) begin
       rs_valid <= 1'b0;
-      rank_done <= 1'b0;
+      ranked <= 1'b0;
       results_owed <= 2'd0;
     end else begin
       if (result_load) begin
@@ -1233,10 +1233,10 @@ module mrg_lane #(
       end else if (rs_take1) begin
         rs_valid <= 1'b0;
       end
-      if (finish & rs_valid) begin
-        rank_done <= 1'b1;
+      if (finish) begin
+        ranked <= 1'b1;
       end else if (result_load) begin
-        rank_done <= 1'b0;
+        ranked <= 1'b0;
       end
       results_owed <= results_owed + {1'b0, prediction_start} - {1'b0, rs_take1 & rs_valid};
     end

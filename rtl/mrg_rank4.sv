@@ -8,12 +8,11 @@ module mrg_rank4 (
   input  logic [19:0]        cost,
   input  logic [3:0]         index,
   input  logic [84:0]        motion,
-  output logic [3:0][109:0]  next_entry
+  output logic [3:0][109:0]  entry       // valid, motion, merge index and cost, as in a result entry
 );
 
-  // Entries use the result entry layout: valid, motion, merge index, cost.
-  logic [3:0][109:0] entry;
   logic [109:0]      arriving;
+  logic [3:0][109:0] next_entry;
 
   assign arriving = {1'b1, motion, index, cost};
 

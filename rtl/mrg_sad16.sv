@@ -1,4 +1,4 @@
-// Sum of absolute differences of sixteen 10-bit sample pairs over two register stages.
+// Sum of absolute differences of sixteen 10-bit sample pairs plus an offset, over two register stages.
 module mrg_sad16 #(
   parameter int SIDE_WIDTH = 1
 ) (
@@ -9,8 +9,10 @@ module mrg_sad16 #(
   input  logic [159:0]          reference,
   input  logic [159:0]          source,
   input  logic [SIDE_WIDTH-1:0] in_side,
+  output logic [SIDE_WIDTH-1:0] middle_side,  // side of the beat in the second stage
+  input  logic [19:0]           offset,       // read in the second stage
   output logic                  out_valid,
-  output logic [13:0]           sad,
+  output logic [19:0]           total,
   output logic [SIDE_WIDTH-1:0] out_side
 );
 
@@ -58,8 +60,20 @@ module mrg_sad16 #(
     first_side <= in_side;
   end
 
+  assign middle_side = first_side;
+
   // STAGE 2
-  logic second_clock;
+  logic [13:0] sad;
+  logic [19:0] next_total;
+  logic        second_clock;
+
+  assign sad = {2'd0, first_total[0]} + {2'd0, first_total[1]} + {2'd0, first_total[2]} + {2'd0, first_total[3]};
+
+  mrg_cost total_unit (
+    .offset (offset),
+    .sad    (sad),
+    .cost   (next_total)
+  );
 
   mrg_clock_gate second_gate (
     .clk     (clk),
@@ -69,7 +83,7 @@ module mrg_sad16 #(
   );
 
   always_ff @(posedge second_clock) begin
-    sad <= {2'd0, first_total[0]} + {2'd0, first_total[1]} + {2'd0, first_total[2]} + {2'd0, first_total[3]};
+    total <= next_total;
     out_side <= first_side;
   end
 

@@ -3,7 +3,7 @@ module mrg_tb;
   import mrg_model_pkg::*;
   import mrg_tb_pkg::*;
 
-  localparam int RESULT_BOUND = 4 + LANES;
+  localparam int RESULT_BOUND = 5 + LANES;
   localparam int DRAIN_CYCLES = 16;      // res_ready high this long before the last beat clears any backlog
   localparam int BEAT_WAIT_BOUND = 48;
   localparam int UNCERTAIN_WINDOW = 64;
