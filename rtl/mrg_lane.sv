@@ -876,15 +876,20 @@ module mrg_lane #(
   end
 
   // SOURCE OPERAND
-  // A beat's source samples are read from the stage that holds its shape. The
-  // choice is registered a cycle ahead and must follow the shape when the slot
-  // advances in that cycle.
+  // A beat's source samples are chosen in the cycle before it reaches the SAD
+  // unit and held in a register beside the captured reference samples. The
+  // choice reads the stages as they are before a slot advance in that cycle,
+  // which is the same data that the stages hold after it: no beat of a
+  // template burst from an earlier slot, or of a tail burst, is still due
+  // when the slot advances.
   logic [1:0]   upcoming_burst;
   logic         upcoming_odd;
   logic         upcoming_prediction;
   logic         upcoming_current;
-  logic [5:0]   sample_select;
+  logic [5:0]   upcoming_select;
+  logic [159:0] upcoming_samples;
   logic [159:0] source_samples;
+  logic         source_clock;
 
   always_comb begin
     upcoming_burst = burst_head;
@@ -898,24 +903,35 @@ module mrg_lane #(
   end
 
   assign upcoming_prediction = burst_prediction[upcoming_burst];
-  assign upcoming_current = burst_epoch[upcoming_burst] == (slot_parity ^ advance);
+  assign upcoming_current = burst_epoch[upcoming_burst] == slot_parity;
 
-  // Source choice
-  always_ff @(posedge lane_clock) begin
-    sample_select[0] <= ~upcoming_prediction & upcoming_current;
-    sample_select[1] <= ~upcoming_prediction & ~upcoming_current;
-    sample_select[2] <= upcoming_prediction & upcoming_current & ~upcoming_odd;
-    sample_select[3] <= upcoming_prediction & upcoming_current & upcoming_odd;
-    sample_select[4] <= upcoming_prediction & ~upcoming_current & ~upcoming_odd;
-    sample_select[5] <= upcoming_prediction & ~upcoming_current & upcoming_odd;
+  assign upcoming_select[0] = ~upcoming_prediction & upcoming_current;
+  assign upcoming_select[1] = ~upcoming_prediction & ~upcoming_current;
+  assign upcoming_select[2] = upcoming_prediction & upcoming_current & ~upcoming_odd;
+  assign upcoming_select[3] = upcoming_prediction & upcoming_current & upcoming_odd;
+  assign upcoming_select[4] = upcoming_prediction & ~upcoming_current & ~upcoming_odd;
+  assign upcoming_select[5] = upcoming_prediction & ~upcoming_current & upcoming_odd;
+
+  assign upcoming_samples = ({160{upcoming_select[0]}} & template_stage.template_samples)
+                          | ({160{upcoming_select[1]}} & prediction_stage.template_samples)
+                          | ({160{upcoming_select[2]}} & prediction_stage.prediction_samples[1:0])
+                          | ({160{upcoming_select[3]}} & prediction_stage.prediction_samples[3:2])
+                          | ({160{upcoming_select[4]}} & tail_samples[1:0])
+                          | ({160{upcoming_select[5]}} & tail_samples[3:2]);
+
+  mrg_clock_gate source_gate (
+    .clk     (clk),
+    .enable  (expecting | rst),
+    .scan_en (scan_en),
+    .gclk    (source_clock)
+  );
+
+  always_ff @(posedge source_clock) begin
+    source_samples <= upcoming_samples;
   end
 
-  assign source_samples = ({160{sample_select[0]}} & template_stage.template_samples)
-                        | ({160{sample_select[1]}} & prediction_stage.template_samples)
-                        | ({160{sample_select[2]}} & prediction_stage.prediction_samples[1:0])
-                        | ({160{sample_select[3]}} & prediction_stage.prediction_samples[3:2])
-                        | ({160{sample_select[4]}} & tail_samples[1:0])
-                        | ({160{sample_select[5]}} & tail_samples[3:2]);
+  a_source_stages: assert property (@(posedge clk) disable iff (rst | ~reset_seen)
+    ~stage_shift | ((burst_valid & (burst_epoch ^ {4{slot_parity}})) == '0));
 
   // SAD
   // Control beside each beat
