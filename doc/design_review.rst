@@ -157,3 +157,66 @@ resets) without a difference at the outputs or in the stage registers.
      - low
      - A bench check that a shape waiting for a busy lane is taken before the lane's next slot starts, after slots of 24 cycles.
      - ``test=regs`` (the mutated lane fails it)
+
+Cost path review
+----------------
+
+Run 15 missed setup at SS mostly on one lane path: a beat's SAD, the cost
+addition, the ranker's compare and insert and the result load, all in one
+cycle. Its worst miss ran from the source sample select through the source
+mux into the SAD unit's first stage. We moved the cost addition into the SAD
+unit's second stage, load the result registers from the ranker's registers a
+cycle after the last insert, and register the source operand a cycle ahead
+(Microarchitecture, Scoring pipeline). The change was reviewed by reading. The
+lane, SAD, cost and ranker RTL were read before and after against the
+Specification's Costs and Result timing sections, following the last
+prediction beat cycle by cycle, candidates whose beats come back to back, a
+slot advance in the cycle before a beat, a result waiting behind an untaken
+one, and a core reset in mid-shape. Cases 2 and 3 were also checked by
+breaking the RTL on purpose in a copy that was not kept, and running the
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 35 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The lane path grows from 5 to 6 cycles. Three coinciding shapes (second review, case 3) now see 6 to 8 cycles, and with four lanes the fourth would see 9, over the limit.
+     - medium
+     - None with three lanes. The Specification gives the bound as ``5 + LANES`` and says that a larger lane count needs a shorter path.
+     - Bound asserted in every run; ``test=skew`` reaches 8 cycles and fails the former bound of 7
+   * - 2
+     - With beats back to back, a candidate's beat 0 reaches the second SAD stage in the cycle in which the candidate before it is inserted, so the queue head still names that candidate and beat 0 would add its rate term.
+     - high
+     - The rate term has its own read pointer, which moves on as each beat 0 leaves the SAD unit.
+     - Every result compared with the model; with the term read at the queue head, 11 of the 12 runs fail on result mismatches
+   * - 3
+     - The source operand is chosen from the stages as they stand before a slot advance in the same cycle. A template beat of an earlier slot, or a tail beat, still due at the advance would take the wrong samples.
+     - low
+     - None needed. The slot end waits for every tail beat, and a shape's last prediction request waits for its sorted order, so for all its template beats. The assertion ``a_source_stages`` checks it.
+     - Assertion in every run; it fires in ``test=slow_fetch`` with the tail term taken out of the slot end
+   * - 4
+     - Beat 1 takes beat 0's cost from the SAD unit's output register, which holds only while no other beat passes between them.
+     - low
+     - None needed. A candidate's two prediction requests go out one after the other, and every template request of a slot goes before its first prediction request.
+     - ``test=costs``, ``test=short_lists`` and ``test=workload`` (every cost checked)
+   * - 5
+     - A finished ranking now waits at least one cycle in the ranker, and longer while an earlier result is untaken. The next shape's first insert must not overwrite it.
+     - low
+     - None needed. Prediction requests still start only while fewer than two results are owed.
+     - ``test=stalls`` (``res_ready`` stalls at full load)
+   * - 6
+     - The ranker's worst input is now the candidate queue's head (merge index into the compare), 544.3 ps on the synthesized netlist at SS against 512.7 ps from the cost register. On run 15 the same source missed setup into the result registers by 12.9 ps.
+     - low
+     - None before the next layout run.
+     - Next layout run's slack check
+   * - 7
+     - Synthesis counts 136,565 cells against 132,345 for 462 more flops. The rate term multipliers, whose RTL did not change, map to about 530 more cells each in every lane.
+     - low
+     - None in the RTL.
+     - Synthesis cell statistics

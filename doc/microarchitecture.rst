@@ -14,9 +14,9 @@ module               job
 ``mrg_dispatch``     shape port, lane choice, ordering against loads and writes
 ``mrg_lane``         list build, source gather, requests, scoring, ranking
 ``mrg_list``         merge list builder with pruning
-``mrg_sad16``        16 absolute differences and an adder tree, two stages
+``mrg_sad16``        16 absolute differences, adder tree and offset, two stages
 ``mrg_sorter``       linear systolic insertion array of ten cells, stable
-``mrg_cost``         ``sad + ((lambda * rate + 8) >> 4)``, saturated to 20 bits
+``mrg_cost``         SAD plus an offset, saturated to 20 bits
 ``mrg_rank4``        single-cycle compare and insert over four entries
 ``mrg_motion``       four motion banks, bank arbiter, bank-to-lane crossbar, writes
 ``mrg_history``      six-entry history table
@@ -29,6 +29,47 @@ module               job
 ``mrg_clock_gate``   wrapper of the kit's ICG cell, test enable on ``scan_en``
 ``mrg_sync``         two-flop synchronizer
 ==================== ==========================================================
+
+Scoring pipeline
+----------------
+
+Each reference beat goes through the lane's one SAD unit, template and
+prediction beats alike. The table follows the last prediction beat of a shape
+from the cycle in which it is at the pins. Each row names the registers loaded
+at the end of that cycle.
+
+===== ================================== ==================================================
+cycle registers loaded                   work
+===== ================================== ==================================================
+0     ``response_samples``,              beat captured; source samples chosen from the stage
+      ``source_samples``                 that holds the beat's shape
+1     ``sad_unit.first_total``           16 absolute differences, four group sums
+2     ``sad_unit.total``                 group sums plus the offset, saturated to 20 bits
+3     ``ranker.held``                    compare and insert over four entries
+4     ``result_entry``, ``rs_valid``     result registers loaded from the ranker
+5     result port output register        first beat chosen among the lanes
+===== ================================== ==================================================
+
+The offset is zero for a template beat, the candidate's rate term for
+prediction beat 0, and beat 0's cost for beat 1. Beat 0's cost is still in
+``sad_unit.total`` when beat 1 reaches the second stage, because the two
+prediction beats of a candidate are requested one after the other and no
+template request comes between them. The rate term is read by its own pointer
+into the candidate queue, one candidate ahead of the entry that the ranker
+reads, since a beat 0 can be in the second stage while the candidate before it
+is inserted.
+
+The source samples are chosen a cycle ahead from the stages as they stand
+before a slot advance in that cycle. The advance moves every stage on together,
+so the data is the same, provided that no template beat of an earlier slot and
+no tail beat is still due at the advance. The slot end waits for every tail
+beat, and the last prediction request of a shape waits for its sorted order and
+so for all its template beats. The assertion ``a_source_stages`` checks this in
+every bench run.
+
+A finished ranking waits in the ranker (``ranked``) while the result registers
+still hold an earlier result. The guard on prediction requests (fewer than two
+results owed) keeps the next shape's first insert from overwriting it.
 
 Lane ports
 ----------

@@ -388,17 +388,18 @@ Result timing
 ~~~~~~~~~~~~~
 
 From the cycle in which a shape's last prediction beat is at the pins, the
-lane's own path to the result port is 5 cycles: beat capture, two SAD stages,
-cost and rank insert, and the output register. The first result beat then
-leaves at most ``4 + LANES`` cycles after the last prediction beat, 7 with
-three lanes and 8 with four, whenever ``res_ready`` is high from 16 cycles
-before the last prediction beat on. Right after a stall of ``res_ready`` the
-results that backed up leave first, and the bound can be missed by the
-beats still waiting. For this the result
-port sends every waiting first beat before any second beat. Among beats of
-one kind the one that has waited longest goes first, and among equals the
-lower lane, so results leave in completion order. A consumer matches both
-beats to the shape by tag.
+lane's own path to the result port is 6 cycles: beat capture, two SAD stages
+(the second forms the cost), rank insert, the lane's result registers and the
+output register. The first result beat then leaves at most ``5 + LANES``
+cycles after the last prediction beat, whenever ``res_ready`` is high from 16
+cycles before the last prediction beat on. With three lanes that is 8 cycles,
+the limit itself, so a larger lane count needs a shorter path. Right after a
+stall of ``res_ready`` the results that backed up leave first, and the bound
+can be missed by the beats still waiting. For this the result port sends every
+waiting first beat before any second beat. Among beats of one kind the one
+that has waited longest goes first, and among equals the lower lane, so
+results leave in completion order. A consumer matches both beats to the shape
+by tag.
 
 Dispatch
 --------
