@@ -225,6 +225,15 @@ module mrg_tb;
   int last_store_traffic;
   int entries_judged;
 
+  // sole lane rate
+  int finish_bound;                      // cycles per shape finished by the sole lane, 0 while unchecked
+  int finish_slack;
+  int finish_first;
+  int finish_last;
+  int finish_count;
+  int finish_gap_max;
+  realtime finish_first_time;
+
   // load and write drivers
   int source_beats_left;
   bit source_offering;
@@ -442,6 +451,37 @@ module mrg_tb;
       write_offering = 0;
       void'(write_queue.pop_front());
     end
+  endfunction
+
+  // SOLE LANE RATE
+  // A shape counts as finished with its second result beat. The k-th shape
+  // after the first must finish within k slots plus the spread of the fetch
+  // round trip, since a late response delays one result without slowing the
+  // lane. Judged on every cycle, so a lane that stops fails at once.
+  function automatic void check_finish_rate();
+    logic [7:0] tag;
+    int due;
+    if (finish_bound == 0)
+      return;
+    due = finish_first + finish_bound * finish_count + finish_slack;
+    if (finish_count > 0 && cycle == due + 1)
+      fail($sformatf("lane %0d alone finished %0d shapes in %0d cycles from cycle %0d, the next was due by cycle %0d",
+                     sole_lane, finish_count, cycle - finish_first, finish_first, due));
+    if (!(res_valid && res_ready) || res_data[8] != 1'b1)
+      return;
+    tag = res_data[7:0];
+    if (!inflight.exists(tag))
+      return;
+    if (sole_lane < 0 || inflight[tag].lane != sole_lane)
+      return;
+    if (finish_count == 0) begin
+      finish_first = cycle;
+      finish_first_time = $realtime;
+    end else if (cycle - finish_last > finish_gap_max) begin
+      finish_gap_max = cycle - finish_last;
+    end
+    finish_last = cycle;
+    finish_count++;
   endfunction
 
   // SHAPE ACCEPTANCE
@@ -1096,6 +1136,7 @@ module mrg_tb;
       take_shape();
       take_requests();
       take_responses_and_credits();
+      check_finish_rate();
       take_result();
       if (in_reset && cycle == reset_edge)
         core_reset_actions();
@@ -1537,23 +1578,44 @@ module mrg_tb;
   endtask
 
   task automatic test_one_lane();
-    set_fetch(12, 16, 40, 50);
+    realtime end_time;
     bring_up(16'(random_range(16, 1024)), 1023);
-    one_at_a_time = 1;
+    csr_write_wait(ADDR_CTRL, 32'h0000_0001);
     write_rate_percent = 2;
     write_hist_percent = 30;
-    begin
-      realtime start_time;
-      start_time = $realtime;
-      stream(4, 2000);
-      drain(2000);
-      clear_credit_use();
-      stream(32, 20000);
-      drain(2000);
-      expect_full_credit_use(1);
-      $display("FIGURE power_from_ns %0.1f", start_time);
-      $display("FIGURE power_to_ns %0.1f", $realtime);
-    end
+
+    // lane 0 alone, shapes back to back
+    // The rate check and the power window start with the fourth finished
+    // shape, when the lane's stages are all full, and end with the last
+    // acceptance, while they still are.
+    shapes_to_send = 100;
+    while (results_total < 3 && shapes_to_send > 0)
+      wait_cycles(1);
+    finish_count = 0;
+    finish_gap_max = 0;
+    finish_slack = round_trip_max[0] - round_trip_min[0];
+    finish_bound = SLOT;
+    starved_cycles = 0;
+    wait_shapes_sent(4000);
+    end_time = $realtime;
+    finish_bound = 0;
+    $display("one lane: %0d shapes finished in %0d cycles, longest gap %0d cycles, shape port left idle by the bench in %0d cycles",
+             finish_count, finish_last - finish_first, finish_gap_max, starved_cycles);
+    if (finish_count > 1)
+      $display("one lane cycles per shape %0.2f", real'(finish_last - finish_first) / real'(finish_count - 1));
+    if (finish_count < 80)
+      fail($sformatf("bench: lane 0 alone finished %0d shapes in the power window, expected at least 80", finish_count));
+    $display("FIGURE power_from_ns %0.1f", finish_first_time);
+    $display("FIGURE power_to_ns %0.1f", end_time);
+    drain(2000);
+
+    // late credits, one shape at a time
+    set_fetch(12, 16, 40, 50);
+    one_at_a_time = 1;
+    clear_credit_use();
+    stream(32, 20000);
+    drain(2000);
+    expect_full_credit_use(1);
     one_at_a_time = 0;
   endtask
 
@@ -1979,6 +2041,8 @@ module mrg_tb;
     last_accept_offer_since = 0;
     shape_offer_since = 0;
     entries_judged = 0;
+    finish_bound = 0;
+    finish_count = 0;
     $display("mrg_tb test=%s seed=%0d", test_name, seed);
     case (test_name)
       "workload": test_workload();
