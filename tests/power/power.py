@@ -47,6 +47,25 @@ print(f"netlist {arguments.netlist}")
 print(f"parasitics {arguments.spef or 'none, pin loads only'}")
 
 
+# OpenSTA's VCD reader takes the value of a real variable whose code starts with '#' (such as
+# "r0 #5") for a time stamp, and then dates every later initial value at that time, which gives
+# constant nets duties above 1. The bench's real variables are dropped from the trace, because
+# Verilator traces the whole model whatever the scope of $dumpvars.
+def drop_real_variables(source_path, target_path):
+    with open(source_path) as source, open(target_path, "w") as target:
+        header = True
+        for line in source:
+            if header:
+                if line.split()[:2] == ["$var", "real"]:
+                    continue
+                if line.startswith("$enddefinitions"):
+                    header = False
+            elif line.startswith("r"):
+                continue
+            target.write(line)
+    os.remove(source_path)
+
+
 def figures(log):
     with open(log) as output:
         text = output.read()
@@ -71,9 +90,11 @@ for case, test in CASES:
         sys.exit(f"FAIL power: {' '.join(plusargs)} prints no power window")
 
     trace = os.path.join(arguments.out, f"{case}.vcd")
-    run([simulation] + plusargs + [f"+trace_file={trace}", f"+trace_from_ns={window['power_from_ns']}",
+    full_trace = os.path.join(arguments.out, f"{case}_all.vcd")
+    run([simulation] + plusargs + [f"+trace_file={full_trace}", f"+trace_from_ns={window['power_from_ns']}",
                                    f"+trace_to_ns={window['power_to_ns']}"],
         os.path.join(arguments.out, f"{case}_trace.log"))
+    drop_real_variables(full_trace, trace)
 
     # STANDARD CELL POWER
     report = os.path.join(arguments.out, f"{case}_power.log")
