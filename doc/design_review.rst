@@ -82,6 +82,57 @@ Second review
      - medium
      - Dispatch goes on while writes wait. A write waits only for an earlier shape's read of the same address, and a later shape reads after it.
      - ``test=workload`` (writes interleaved, rate figure at most 24)
+   * - 5
+     - The one-lane power case sent one shape at a time and waited for every lane to be idle, so the lane did about a third of its busy work and the figure read low (an assumed 47.5% reads as about 22%).
+     - medium
+     - Lane 0 alone is enabled through ``CTRL.lane_enable`` and takes shapes back to back. The bench fails the run when the lane finishes fewer than one shape per 24 cycles in the power window.
+     - ``test=one_lane`` (rate check in the power window) and the power check on it, below
+
+The power window of ``test=one_lane`` now opens when the fourth shape
+finishes, with every stage of the lane full, and closes when the last shape
+is accepted. In it the lane finished 93 shapes at 24.00 cycles per shape, and
+the bench never left the shape port idle. Single gaps reach 27 cycles, because
+a late fetch response delays one result without slowing the lane. The check
+therefore allows the k-th shape k slots plus the spread of the round trip (4
+cycles). The late-credit part of the run follows the window and is unchanged.
+The check was seen to fail in two scratch runs, one with the bound at 23
+cycles and one with the shape feed stopped for 60 cycles in the window.
+
+We measured both forms of the run with the project's power check on a netlist
+synthesized from this checkout. It has no clock tree and no parasitics, so
+its figures are lower than a routed run's and are not comparable with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - standard cells (mW)
+     - share of full load
+     - limit
+   * - ``test=workload`` (full load)
+     - 19.727
+     - 100%
+     -
+   * - ``test=one_lane``, one shape at a time
+     - 2.395
+     - 12.1%
+     - 45%
+   * - ``test=one_lane``, shapes back to back
+     - 7.033
+     - 35.7%
+     - 45%
+   * - ``test=idle``
+     - 0.642
+     - 3.3%
+     - 15%
+
+The first measurement of the new run, on the netlist before the lane's cost
+path change, read idle at 20.9%. OpenSTA took the value line of one of the
+bench's real variables (``r0 #5``) for a time stamp and gave constant nets
+duties up to 2.95. The power check now drops real variables from the trace,
+and the figures above come from it. The new run has not yet been measured on a
+routed netlist.
 
 Clock gate review
 -----------------
