@@ -528,3 +528,44 @@ every flop that has one, and every gate's test enable is
 credit input flops run on the ungated clock. The operands of the SAD trees and
 comparators come from gated registers, so they hold still while a lane is
 idle.
+
+Size
+----
+
+The requirements estimate the block at about 47,000 cells. That figure is
+corrected here to about 136,000 cells with three lanes, from synthesis of the
+RTL at each lane count (``LANES=N make synth``, flat, SS, LVT flops):
+
+====== ======== ======= ============ ========
+lanes  cells    flops   clock gates  cell area
+====== ======== ======= ============ ========
+2      92,220   18,349  137          12,206 um2
+3      136,565  26,663  197          17,894 um2
+4      179,185  34,981  257          23,564 um2
+====== ======== ======= ============ ========
+
+A lane is about 43,500 cells, 8,316 flops, 60 gates and 5,679 um2 of cells
+(half the step from two to four lanes), and the shared units about 5,300
+cells, 1,717 flops and 17 gates. The cell area excludes the SRAMs. One cell in five is an inverter, since every flop of the kit has only an
+inverted output. Most of a lane's flops hold candidate motion, because a lane
+works on three shapes at once and carries the full 85-bit motion of each
+shape's merge list from one stage to the next. Counted on lane 0 of the
+three-lane netlist:
+
+=========================================== =======
+registers                                   flops
+=========================================== =======
+template stage (list, tags and terms)       1,495
+prediction stage (list, tags and terms)     1,495
+list builder entries (ten of 85 bits)       850
+candidates held for scoring                 618
+history copy taken at acceptance            510
+result entries and ranker                   876
+reference requests and samples              1,184
+list sorter, rates and orders               473
+other control and operands                  776
+=========================================== =======
+
+Carrying merge indices instead of motion between the stages would shrink the
+lane, but it is a change of the lane's storage plan and is not made. The cell
+count of the estimate and the measured one stand side by side in the README.
