@@ -29,7 +29,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan place cts route final gds views handoff eco signoff signoff-run signoff-checks signoff-floorplan ci-flow ci ci-signoff ci-early ci-floorplan FORCE
+.PHONY: congestion synth floorplan place cts route final gds views handoff eco signoff signoff-run signoff-checks signoff-floorplan ci-flow ci ci-signoff ci-early ci-floorplan FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -174,6 +174,18 @@ $(BUILD_DIR)/final/$(BLOCK).gds: $(BUILD_DIR)/final/$(BLOCK).odb $(BUILD_DIR)/fi
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(BUILD_DIR)/final/$(BLOCK).def \
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/final/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/5_gds.log
+
+# CONGESTION PICTURE
+# The global router's congestion on a placed database, drawn at 0.5 um a pixel and reduced to a
+# small picture for runs/: make congestion CONGESTION_DATABASE=build/mrg/2_place.odb
+# CONGESTION_IMAGE=runs/NAME.png
+CONGESTION_DATABASE ?= $(BUILD_DIR)/2_place.odb
+CONGESTION_IMAGE ?= runs/$(BLOCK)_congestion.png
+congestion:
+	@mkdir -p $(LOGS)
+	CONGESTION_DATABASE=$(CONGESTION_DATABASE) CONGESTION_IMAGE=$(BUILD_DIR)/congestion.png \
+	  $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
+	convert $(BUILD_DIR)/congestion.png -resize 60% -colors 64 $(CONGESTION_IMAGE)
 
 # HAND-OFF VIEWS
 # The timing views take the functional constraints without the input driving cell, which the

@@ -134,27 +134,55 @@ Signals use M1 to M7 and the grid uses M1, M2, M8 and M9.
 shapes           layer   width     pitch        notes
 ================ ======= ========= ============ ===============================================
 rails            M1, M2  0.018 um  0.54 um      on every row edge, V1 every 0.54 um
-straps           M9      1.2 um    11.07 um     VDD and VSS 0.6 um apart, block pins
+straps           M9      1.2 um    18.9 um      VDD and VSS 0.6 um apart, block pins
 mesh             M8      0.1 um    2.16 um      at the middle of a row
-rail stacks      V2-V8   1 x 3     0.114 um     under every M9 strap at every rail, V5 one cut
-SRAM stacks      V4-V8   1 x 3     0.114 um     from the SRAMs' M4 stripes to M9, V5 one cut
+rail stacks      V2-V8   1 x 2     0.114 um     under every M9 strap at every rail, V5 one cut
+SRAM stacks      V4-V8   1 x 2     0.114 um     from the SRAMs' M4 stripes to M9, V5 one cut
 ================ ======= ========= ============ ===============================================
 
-The M9 pairs repeat at half the bank pitch (16.72 + 5.42 = 22.14 um), centred
-on every bank and every channel. Each SRAM then has a pair over it, and the
-short rows in each channel are crossed by both supplies, which pdngen needs to
-connect them.
+Every strap pair is centred on a bank or a channel. Each SRAM then has a pair
+over it, and the rows in each channel are crossed by both supplies, which
+pdngen needs to connect them. A channel row is fed from the middle and ends at
+the halos, 9.46 um from the strap, the same distance as a core row midway
+between two straps.
 
 The M8 mesh joins the M9 straps. pdngen drops every rail stack that an M8
 shape covers, so the mesh is drawn narrow, between two rails, at the middle of
 a row. Wide M8 straps left whole rails unconnected.
 
-The stacks are three cuts wide, in the middle of the strap. Arrays across the
-whole 1.2 um strap left the global routing cells under every strap without any
-M3 capacity, and global routing then needed 50 rounds to clear the overflow
-there. By the platform's via resistances, three cuts raise a rail stack from
-18 to 35 ohm, of which 12 ohm is the single V5 cut. The static drop is measured
-at sign-off.
+The strap pitch and the stack width are set by the static drop budget, since
+each stack blocks vertical tracks from M3 to M7 above the cells under it. In
+run 12's first router pass, 3,569 of the 4,302 M3 shorts and spacing errors lay
+against the supply in the columns under the straps. The grid then repeated
+every 11.07 um with stacks three cuts wide, and sign-off's drop check read
+0.62% of the supply on run 15 against the 3% budget. We measured each candidate
+grid on the placed block with ``flow/pdn_sweep.tcl``, which builds the grid
+again on a placed database, counts the vertical tracks that a supply shape
+covers (grown by the layer's spacing and half a wire) and runs
+``analyze_power_grid`` on both nets with the block pins as the sources. Its
+power is OpenSTA's default activity at SS, so only the ratio to the old grid
+is used, scaled to sign-off's 0.62%:
+
+============== ======= ========== ========== ========== ========== ========== ===========
+grid           columns M3 blocked M5 blocked M7 blocked VDD (mV)   VSS (mV)   scaled drop
+============== ======= ========== ========== ========== ========== ========== ===========
+11.07 um       3       5.9%       6.0%       6.7%       32.5       33.3       0.62%
+11.07 um       1       1.3%       2.1%       2.4%       43.8       48.9       0.91%
+18.9 um        3       3.4%       3.4%       3.8%       79.3       94.7       1.76%
+18.9 um        2       1.9%       2.3%       2.6%       84.6       102.0      1.90%
+18.9 um        1       0.8%       1.3%       1.4%       99.7       123.0      2.29%
+============== ======= ========== ========== ========== ========== ========== ===========
+
+The first two rows are on the old floorplan's placement and the rest on the
+new one's, both of the frozen RTL. The pitch of 18.9 um is the smallest that
+centres a pair on every bank and channel with the banks' halos clear (p at
+least w plus two halos), and the drop grows with nearly the square of the
+pitch, as the rails' own resistance sets most of it. We keep a third of the
+budget as margin for the scaling and for the SRAMs' power, which is an
+estimate from their abstract model, so the drop may be at most 2%. Stacks
+two cuts wide give 1.90% and leave a third of the old grid's blocked M3
+tracks; one cut would give 2.29%. Sign-off's drop check on the routed block
+measures the result.
 
 All via arrays above M2 have a cut pitch of 0.114 um. That is above the 0.078 um
 that V6 needs and the 0.114 um that V8 needs, so one pitch serves the whole
