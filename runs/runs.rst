@@ -12,6 +12,10 @@ with that router run to a clean layout; run 14 is that RTL built again from
 synthesis, with hold repaired at the tree, finished without the ECO stage,
 whose route did not converge, and measured by sign-off's checks; run 15 is
 run 14's ECO edits with every signal wire routed again to a clean layout).
+Run 16 is the RTL of commit 55a2734 again, on the facing-pair floorplan, the
+18.9 um grid and the balanced tree; run 17 is the RTL with the lane's cost
+path and source select pipelined (commit a3978fe) on the same floorplan,
+built to global route on 3 threads.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -47,4 +51,11 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 14  sign-off  3      -94.6      -68.3      -46.1     n/a        0      30,907       Run 14
 15  ECO       3      -70.7      -20.1      -36.4     n/a        0      31,008       Run 15
 15  sign-off  3      -70.7      -20.2      -36.3     n/a        0      31,008       Run 15
+16  place     3      -63.0      -2.2       not run   1 (M5)     n/a    29,423       Run 16
+16  tree      3      -124.5     -29.2      -10.0     n/a        n/a    30,954       Run 16
+16  global    3      -212.6     -193.4     -49.5     0          n/a    31,040       Run 16
+16  detail    3      not read   not read   not read  n/a        39,037 31,040       Run 16
+17  place     3      -78.1      -1.6       not run   16 (M6)    n/a    29,661       Run 17
+17  tree      3      -33.9      -1.3       -5.5      n/a        n/a    31,310       Run 17
+17  global    3      -230.8     -34.1      -61.4     0          n/a    31,370       Run 17
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

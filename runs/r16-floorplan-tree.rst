@@ -1,0 +1,145 @@
+Run 16: banks in facing pairs, a sparser grid and a balanced tree
+=================================================================
+
+Run 16 builds the frozen RTL (commit 55a2734's lane, the RTL of runs 10 to
+15) with a new floorplan, power grid and clock tree, to see what they do to
+routing and to the tree before the changed RTL of run 17 is built on them.
+It is ``make route THREADS=12`` at commit 77de178 for synthesis, floorplan and
+placement, and at commit 36f14fc from the tree stage on (the tree stage was
+stopped once, 6 minutes in, and started again with the latency balance).
+The build folder started empty on a new machine.
+
+Floorplan and grid
+------------------
+
+Up to run 15 the six large banks stood in one row, each pin edge facing the
+back of the next bank across a 5.42 um channel, and M9 strap pairs repeated
+every 11.07 um with rail via stacks three cuts wide. In run 12's first router
+pass, 3,569 of the 4,302 M3 shorts and spacing errors lay against the supply
+under the straps. Now the banks stand in facing pairs with a 21.08 um channel
+between the pin edges, and the straps repeat every 18.9 um with stacks two
+cuts wide (the floorplan document derives both from the bank width, the
+halos and the drop budget).
+
+Both floorplans were placed from one synthesized netlist of the frozen RTL
+before the run (probes at 6 and 4 threads; the placement of run 16 itself came
+out the same as the probe's, 29,423 um2, -63.0 ps):
+
+============================== ============== ==============
+placement stage                one row        facing pairs
+============================== ============== ==============
+cell area                      29,495 um2     29,423 um2
+WNS / TNS (ideal clocks)       -60.5 / -12.8  -63.0 / -2.2
+estimate's wire length         1,193,692 um   1,236,717 um
+estimate's overflow            2 (M6)         1 (M5)
+M3 tracks blocked by the grid  5.9%           1.9%
+M5 / M7 tracks blocked         6.0% / 6.7%    2.3% / 2.6%
+static drop (scaled)           0.62%          1.90%
+============================== ============== ==============
+
+The drop is ``flow/pdn_sweep.tcl``'s ratio to the old grid, scaled to run
+15's measured 0.62% (floorplan document, power grid). Sign-off's drop check
+has not run on the new grid.
+
+The global router's congestion on the two placements (``make congestion``,
+the placement stage's estimate without clock nets) is in
+``runs/r16_congestion_before.png`` and ``runs/r16_congestion_after.png``. Both
+show the same hot band under the motion banks' south edge, where the lanes'
+reads leave the crossbar; the columns under the straps are lighter after.
+
+Clock tree
+----------
+
+Probes on the placed block (2 and 3 threads, placement parasitics) measured
+each clock gate's branch. Almost every register is one gate below the root
+(25,997 of 26,161 flops), so the skew lies between the gates' branches: their
+clock inputs arrived from 204 to 525 ps at SS and the mean arrival below a
+gate ranged from 401 to 553 ps. The tree builder's ``-balance_levels`` changed
+nothing. The tree stage now pads every early gate, and every leaf of the free
+clock, with ``BUFx4`` cells in front of its clock pin until its group's mean
+arrival is within 10 ps of the latest group's (``flow/mrg/clock_balance.tcl``).
+A second pass that padded single leaves below the gates as well (a probe, 236
+more buffers) left the earliest register where it was and raised the latest,
+so it was dropped.
+
+========================================= ============ ============
+tree stage, SS, placement parasitics      as built     balanced
+========================================= ============ ============
+groups' mean arrival                      401 to 552   535 to 562
+late insertion                            358 to 572   477 to 578
+late skew                                 213.7 ps     101.3 ps
+port flops beyond 30 ps of the mean       509          0
+port flops, worst                         68.5 ps      25.1 ps
+clock buffers added                                    567
+========================================= ============ ============
+
+Before repair, setup read -212.8 ps and hold -84.1 ps (the same placement
+without the balance, stopped at that point: -258.1 and -152.8 ps). After the
+stage's setup and hold repair::
+
+    Clock clk: 26161 flops, late insertion 440.7 to 564.9 ps (mean 531.1),
+               early 244.6 to 312.6 ps, late skew 124.2 ps
+    Clock clk: 1344 port flops, worst -42.7 ps from the mean, 9 beyond 30 ps
+    Design area 30954 um^2 58% utilization.
+    worst slack max -124.5
+    worst slack min -10.0
+    tns max -29160.2
+
+The hold repair put in 7,325 hold cells (745 um2, 2.4% of the cell area), half
+of run 15's 14,204 (4.9%), whose tree and ECO stage repaired 208 ps of late
+skew. The worst setup endpoints are now clock gate enables. A balanced branch puts
+its gate's clock pin 100 to 200 ps ahead of its registers, so a path into the
+gate's enable has that much less time than one between registers. With
+placement parasitics (a probe on the stage's database): ``source.bank_gate``
+-131.4 ps, from the input port ``src_valid`` through five levels of logic
+into the enable; ``g_lane[1].lane_unit.root_gate`` -80.2 ps;
+``motion.bank_gate`` -58.5 ps; ``colloc.bank_gate`` -45.0 ps. The register
+paths that follow are the lane's template samples, request data, first SAD
+totals and rate operands (-45 to -65 ps), the groups that run 17's RTL change
+shortens.
+
+Global route
+------------
+
+Global routing ended without overflow (M2 52.2%, M3 43.1% of their reduced
+resources, 1,381,937 um). Slew repair followed. With the router's parasitics::
+
+    Design area 31040 um^2 58% utilization.
+    worst slack max -212.6
+    worst slack min -49.5
+    tns max -193411.2
+
+The worst endpoints are the list builder's entry gate enables (-191 to
+-213 ps), whose paths read -1.8 ps with placement parasitics: the router's
+estimate of the clock nets and the enable paths is far more pessimistic than
+the placement estimate (run 14 lost 58 ps between the two stages and won 25
+back once extracted).
+
+Detailed route
+--------------
+
+The router ran until clean on 12 threads.
+
+==== ======= ==========
+pass minutes violations
+==== ======= ==========
+0    21.7    39,037
+==== ======= ==========
+
+Run 14's first pass took 70.5 minutes for 42,844 violations. The count fell by
+about the number of M3 errors that run 12 found under the straps, and the pass
+ran three times as fast; the rest of the first pass's violations lie, as on
+run 12, mostly on M2 (end-of-line keep-outs and unfinished checks at pin
+access), which the grid does not touch.
+
+What is open
+------------
+
+- The first pass is far above the target of about 5,000 violations: the
+  supply columns were a tenth of them.
+- Clock gate enables miss setup once the branches are balanced. The fix is in
+  the RTL (enables from registered terms, no port in an enable cone) or in
+  useful skew at the gates.
+- The skew of 101 to 124 ps that stays lies inside the gates' branches and at
+  registers on their own buffers.
+- Sign-off's drop check has not measured the new grid.
