@@ -58,3 +58,12 @@ buffers), but registers on their own buffers inside the groups stay early,
 which leaves 27 port flops more than 30 ps from the mean.
 
 Not done: detailed routing, extraction and sign-off of this RTL.
+
+The earliest registers of run 17's tree (about 26 at 440 to 455 ps, against a
+bulk of 470 to 540 ps and some 300 at 540 to 580 ps) sit on the builder's
+nets of the free clock that also feed gates or further buffers, where the
+balance cannot pad them alone. A probe that moved the early registers of
+such nets onto buffers of their own (118 nets, on run 16's tree) took the
+late skew from 101.3 to 94.4 ps but put 51 port flops beyond 30 ps of the
+mean (none before), since the split nets below gates formed no group of
+their own; it was not taken into the flow.
