@@ -118,25 +118,65 @@ back once extracted).
 Detailed route
 --------------
 
-The router ran until clean on 12 threads.
+Pin access took 3.6 minutes. The router then ran until clean on 12 threads,
+79 minutes in all, with a peak of 36.4 GB:
 
-==== ======= ==========
-pass minutes violations
-==== ======= ==========
-0    21.7    39,037
-==== ======= ==========
+==== ======= ========== ======================
+pass minutes violations run 14 (min / viol.)
+==== ======= ========== ======================
+0    21.7    39,037     70.5 / 42,844
+1    30.8    4,820      90.0 / 6,965
+2    16.4    3,138      62.5 / 5,383
+3    7.7     88         33.9 / 207
+4    1.3     4          4.1 / 19
+5    0.1     2          0.7 / 5
+6    0.0     2          0.7 / 5
+7    1.1     0          4.6 / 0
+==== ======= ========== ======================
 
-Run 14's first pass took 70.5 minutes for 42,844 violations. The count fell by
-about the number of M3 errors that run 12 found under the straps, and the pass
-ran three times as fast; the rest of the first pass's violations lie, as on
-run 12, mostly on M2 (end-of-line keep-outs and unfinished checks at pin
-access), which the grid does not touch.
+Run 14's router took 4 h 27 min with pin access on the same thread count, run
+16's 83 minutes. The first pass's count fell by about the number of M3 errors
+that run 12 found under the straps, and every pass ran three to four times as
+fast. The first pass's violations still lie, as on run 12, mostly on M2
+(end-of-line keep-outs and unfinished checks at pin access), which the grid
+does not touch; the target of about 5,000 after the first pass is not met,
+but the second pass reaches it. Total wire length 1,108,680 um (run 14:
+1,063,898 um), 1,537,807 vias.
+
+Extracted timing
+----------------
+
+The routed block was finished without the ECO stage (``finish.tcl`` with
+``FINISH_FROM=4_route``, run directly on 10 threads, since a ``make`` call
+would now rebuild from synthesis on the changed RTL). Its report, with the
+extracted parasitics at both corners::
+
+    Design area 31040 um^2 58% utilization.
+    worst slack max -208.4
+    worst slack min -60.2
+    tns max -140528.3
+    Clock clk: 26161 flops, late insertion 415.9 to 628.5 ps (mean 514.5),
+               early 232.2 to 350.7 ps, late skew 212.7 ps
+    Clock clk: 1344 port flops, worst -52.0 ps from the mean, 121 beyond 30 ps
+
+The global router's estimate (-212.6 ps, -193.4 ns) was close to the
+extraction this time, and the placement estimate far too hopeful. The
+balance was computed on the placement estimate of the clock wires, and the
+routed tree spreads again to 212.7 ps (run 14 routed: 250.5 ps before its
+ECO stage). The worst setup endpoints are lane 0's list builder entry gate
+enables and its ``history_open`` registers (-195 to -208 ps), and the worst
+hold endpoints scan inputs in the list builders (-50 to -60 ps). Against run
+14 routed (-94.6 ps, -68.0 ns, hold -54.2 ps) the block is worse: the gate
+enables lose what the balance gave the registers, and the balance itself
+does not survive routing.
 
 What is open
 ------------
 
 - The first pass is far above the target of about 5,000 violations: the
-  supply columns were a tenth of them.
+  supply columns were a tenth of them. The route is clean in 83 minutes.
+- The balance must be computed on the routed clock nets (or the tree's wires
+  estimated as they are routed): the routed skew is 212.7 ps.
 - Clock gate enables miss setup once the branches are balanced. The fix is in
   the RTL (enables from registered terms, no port in an enable cone) or in
   useful skew at the gates.

@@ -54,7 +54,7 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 16  place     3      -63.0      -2.2       not run   1 (M5)     n/a    29,423       Run 16
 16  tree      3      -124.5     -29.2      -10.0     n/a        n/a    30,954       Run 16
 16  global    3      -212.6     -193.4     -49.5     0          n/a    31,040       Run 16
-16  detail    3      not read   not read   not read  n/a        39,037 31,040       Run 16
+16  detail    3      -208.4     -140.5     -60.2     n/a        0      31,040       Run 16
 17  place     3      -78.1      -1.6       not run   16 (M6)    n/a    29,661       Run 17
 17  tree      3      -33.9      -1.3       -5.5      n/a        n/a    31,310       Run 17
 17  global    3      -230.8     -34.1      -61.4     0          n/a    31,370       Run 17

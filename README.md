@@ -20,20 +20,22 @@ and the runs table are in `runs/`, and every open item stands in
 
 ![routed layout of mrg](runs/mrg_route.png)
 
-The picture is the routed layout of run 15 without the supply mesh, with the
-banks still in one row along the north edge.
+The picture is the routed layout of run 16 without the supply mesh: the
+source pair and the two motion pairs along the north edge, each pair's pins
+facing its channel, the collocated bank under the source pair, and the three
+lanes to the east beside their reference-channel pins.
 
 ## Targets and measured results
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | -70.7 ps, TNS -20.15 ns, 1,245 of 53,510 endpoints | sign-off, run 15 |
+| setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | -70.7 ps, TNS -20.15 ns, 1,245 of 53,510 endpoints (run 15, after the ECO stage); -208.4 ps, TNS -140.5 ns on run 16, routed without the ECO stage, worst at clock gate enables | sign-off run 15; flow's extracted report run 16 |
 | hold | at SS, TT and FF | -36.3 ps at SS, -29.0 ps at TT, -26.2 ps at FF | sign-off, run 15 |
-| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | 208.4 ps late skew (run 15, extracted); 124.2 ps after the tree stage with placement parasitics (run 16) | own clock report |
+| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | 208.4 ps late skew (run 15, extracted); run 16: 124.2 ps after the tree stage with placement parasitics, 212.7 ps once routed and extracted | own clock report |
 | port registers | within sign-off's port skew bar (47.15 ps at SS) | 44 of 1,371 over, worst 150.7 ps (run 14, sign-off); 9 of 1,344 beyond 30 ps of the mean, worst 42.7 ps (run 16, tree stage, own report) | sign-off run 14; own report run 16 |
 | hold cells | under 1% of cell area (closure target) | 7,325 cells, 2.4% (run 16, tree stage); 14,204, 4.9% (run 15) | runs 16 and 15 |
 | slew and capacitance | no pin over its limit | 12 pins over the slew limit at SS, worst 0.336 ns | sign-off, run 15 |
-| routing | clean, one full route in the build | clean after eight passes, 3 h 47 min (run 15); first pass 39,037 violations in 21.7 min (run 16; run 14: 42,844 in 70.5 min) | runs 15 and 16 |
+| routing | clean, one full route in the build, within 90 minutes | run 16: clean after eight passes in 83 minutes with pin access, first pass 39,037 violations in 21.7 min (run 14: 4 h 27 min, 42,844 in 70.5 min) | router log, run 16 |
 | DRC, LVS | clean | pass | sign-off, run 15 |
 | static drop | at most 3% of the supply | 0.62% (run 15); new grid estimated at 1.90%, not yet measured by sign-off | sign-off run 15; grid sweep |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
