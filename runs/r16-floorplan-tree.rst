@@ -168,7 +168,11 @@ enables and its ``history_open`` registers (-195 to -208 ps), and the worst
 hold endpoints scan inputs in the list builders (-50 to -60 ps). Against run
 14 routed (-94.6 ps, -68.0 ns, hold -54.2 ps) the block is worse: the gate
 enables lose what the balance gave the registers, and the balance itself
-does not survive routing.
+does not survive routing. Read on the extracted block (a probe with the
+balance's own grouping), the groups' mean arrivals spread from 468.9 to
+616.4 ps, where the tree stage had left them within 535 to 562 ps: the
+groups themselves drift apart once their wires are routed, so the balance
+has to be done, or done again, on routed or global-route parasitics.
 
 What is open
 ------------
