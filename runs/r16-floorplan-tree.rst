@@ -174,6 +174,25 @@ balance's own grouping), the groups' mean arrivals spread from 468.9 to
 groups themselves drift apart once their wires are routed, so the balance
 has to be done, or done again, on routed or global-route parasitics.
 
+Sign-off's checks
+-----------------
+
+Sign-off's routing, slack and electrical checks ran on the finished block,
+each in a run of its own (``--only``, 4 and 6 jobs):
+
+- routing (9 minutes): pass, 6 of 6 items; 1,108,700 um of wire.
+- slack (13 minutes): setup -208.4 ps at SS, 2,907 of 53,511 endpoints,
+  140.4 ns in all, worst from lane 0's ``builder.candidate[6]`` to its entry
+  gate 0's enable; hold -60.2 ps at SS (117 endpoints), -51.7 ps at TT (286),
+  -52.2 ps at FF (846), worst into list builder scan inputs. Run 15, after
+  the ECO stage: -70.7 ps (1,245 endpoints) and -36.3 ps.
+- electrical: 288 pins over the slew limit at SS, 173 at TT and 161 at FF,
+  worst 0.515 ns against 0.32 ns (run 15, whose ECO stage repaired slew on
+  the extracted parasitics: 12 pins).
+
+The floorplan check on the routed block fails on utilisation, 57.39%
+against its bar of 57% (run 15: 57.19%).
+
 What is open
 ------------
 
