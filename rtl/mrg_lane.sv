@@ -710,15 +710,24 @@ module mrg_lane #(
   assign issue_index = template_done ? prediction_index : template_next;
   assign issue_kind = template_done ? {prediction_next[0], ~prediction_next[0]} : 2'd0;
 
+  // The request word's gate opens while a stage has requests left to send,
+  // from the registered copies of the done terms, and the word loads on the
+  // issue, whose credit and timing terms are too deep for a gate enable.
+  logic request_offer;
+
+  assign request_offer = (template_valid & ~template_done_q) | (prediction_valid & ~prediction_done_q & template_done_q);
+
   mrg_clock_gate request_gate (
     .clk     (clk),
-    .enable  (request_issue | rst),
+    .enable  (request_offer | rst),
     .scan_en (scan_en),
     .gclk    (request_clock)
   );
 
   always_ff @(posedge request_clock) begin
-    ref_req_data <= {5'd0, issue_tag, issue_index, issue_geometry, issue_kind, scored_vector(issue_motion)};
+    if (request_issue | rst) begin
+      ref_req_data <= {5'd0, issue_tag, issue_index, issue_geometry, issue_kind, scored_vector(issue_motion)};
+    end
   end
 
   // The raw reset stops the port alone. Requests issued inside in the cycles before the tree
