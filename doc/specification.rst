@@ -510,21 +510,40 @@ core clock beside the lane's gate rather than below it, so no register is more
 than one gate from the root. With a stage gate below the lane's gate, the tree
 builder balanced the two-gate branches with delay chains, and each gate's
 clock then arrived over 300 ps ahead of the registers that drive its enable.
-Where a stage's exact load condition is too deep for a gate enable, the gate
-opens on an earlier registered condition that covers it (the slot count for
-the pipeline stages, a held shape for the list stage) and the registers load
-on the exact condition. That condition, the end of a slot, loads every
+A gate enable should come from registers through a few gates. With the gated
+branches balanced in the clock tree, a gate's clock pin arrives 100 to 200 ps
+before its registers, so an enable has that much less time than a path
+between registers. Where a gate's exact load condition is too deep for an
+enable, or reads the dispatcher's choice of lane, the gate opens on a
+registered condition that covers it, and the registers load on the exact
+condition. They then hold the same values in every cycle as under a gate on
+the exact condition. Microarchitecture, Clock gate enables, lists each gate
+with the condition that opens it and the one that loads its registers. The
+stage gates open on the registered copy of the slot count, the list stage
+while a shape is held. The operand, candidate queue and sorter item gates
+still open on their exact conditions, because a load select on their
+registers cost more than their enables gained. The end of a slot loads every
 stage register of the lane, about 3,300, so it is built from registered
 copies of the slot's end terms (slot count, source reads done, requests
 sent, prediction beats back, lane idle) and the list builder's own done flag. Each copy is loaded with
 the term's value for the next cycle, computed from the next state of the
 registers that the term reads, and equals the term in every cycle after
 reset; the RTL asserts this equality in simulation.
-The shared units are gated by their own activity. Every gate in front of a
-register with a reset includes the registered reset of its domain in its
-enable, so those gates are open in reset and the synchronous reset reaches
-every flop that has one, and every gate's test enable is
-``scan_en``. The reset tree, the gate enables, the credit counters and the
-credit input flops run on the ungated clock. The operands of the SAD trees and
+The shared units are gated by their own activity. A bank gate leaves out its
+load or write port. A port beat alone sets only the buffer's held flag, and
+the few bank registers that it would also load run on the core clock with
+the enable that the gate had before. The gates in front of the load, write
+and shape port registers, the result port's output register, the event
+counters and the register port's request registers still open on the port's
+handshake. A registered condition covers each of them (the port's ready, or
+a waiting result for the result port), but the ready is asserted through
+idle, and with either the port would reach every flop of the register through
+its load enable instead of one gate.
+Every gate in front of a register with a reset includes the registered reset
+of its domain in its enable, so those gates are open in reset and the
+synchronous reset reaches every flop that has one, and every gate's test
+enable is ``scan_en``. The reset tree, the gate enables, the credit counters,
+the credit input flops and the held flags of the load and write buffers run
+on the ungated clock. The operands of the SAD trees and
 comparators come from gated registers, so they hold still while a lane is
 idle.
