@@ -190,6 +190,12 @@ each in a run of its own (``--only``, 4 and 6 jobs):
   worst 0.515 ns against 0.32 ns (run 15, whose ECO stage repaired slew on
   the extracted parasitics: 12 pins).
 
+- power and ir (7 and 10 minutes): pass; 55.1 mW with the SRAMs' estimate
+  (35.3 mW of it), and a static drop of 2.10% (14.68 mV) on the 18.9 um grid
+  with two-cut stacks, against the sweep's 1.90% and run 15's 0.62%. That
+  is inside the 3% budget but above the 2% that the floorplan document set
+  as its margin.
+
 The floorplan check on the routed block fails on utilisation, 57.39%
 against its bar of 57% (run 15: 57.19%).
 
@@ -205,4 +211,4 @@ What is open
   useful skew at the gates.
 - The skew of 101 to 124 ps that stays lies inside the gates' branches and at
   registers on their own buffers.
-- Sign-off's drop check has not measured the new grid.
+- The drop (2.10%) is above the 2% margin that the grid was sized for.

@@ -12,9 +12,10 @@ block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 **The block is not signed off.** The last layout through sign-off's checks is
 run 15 (frozen RTL of commit 55a2734): routing, DRC, LVS, drop, power and the
 logic checks pass, and setup, hold, slew and the port skew bar miss. Since
-then the lane's cost path and source select have been pipelined (run 15's
-worst groups), and the floorplan, grid and clock tree have been redesigned
-(run 16); no build of the changed RTL has been routed yet. Each run's record
+then the floorplan, grid and clock tree have been redesigned (run 16,
+routed clean in 83 minutes), the lane's cost path and source select have
+been pipelined (run 17) and the clock gates open on registered terms (run
+18); no build of the changed RTL has been routed yet. Each run's record
 and the runs table are in `runs/`, and every open item stands in
 `signoff/pending`.
 
@@ -37,18 +38,18 @@ lanes to the east beside their reference-channel pins.
 | slew and capacitance | no pin over its limit | 12 pins over the slew limit at SS, worst 0.336 ns | sign-off, run 15 |
 | routing | clean, one full route in the build, within 90 minutes | run 16: clean after eight passes in 83 minutes with pin access, first pass 39,037 violations in 21.7 min (run 14: 4 h 27 min, 42,844 in 70.5 min) | router log, run 16 |
 | DRC, LVS | clean | pass | sign-off, run 15 |
-| static drop | at most 3% of the supply | 0.62% (run 15); new grid estimated at 1.90%, not yet measured by sign-off | sign-off run 15; grid sweep |
+| static drop | at most 3% of the supply | 2.10% on the 18.9 um grid (run 16; 1.90% estimated from the grid sweep); 0.62% on the old grid (run 15) | sign-off's ir check, runs 16 and 15 |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
 | coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off's coverage check, current RTL |
 | mutants | sign-off's bars | 27 of 30 caught, 20 of 20 in control logic | sign-off's mutant check, current RTL |
-| cells | about 47,000 (requirement's estimate) | 136,565 at synthesis (specification's corrected plan: about 136,000); lock allows 141,000 | synthesis, current RTL |
+| cells | about 47,000 (requirement's estimate) | 144,364 at synthesis (specification's corrected plan); sign-off's size check counts 135,510 without buffers and ties against the lock's 141,000 | synthesis, current RTL |
 | outline | 3:2, 53%, die at most 54,814 um2 | 286.74 x 191.16 um (54,814 um2), 53.13% at floorplan | floorplan stage |
 | floorplan check | passes on the routed block | fails on run 15 (utilisation 57.19% against 53% + 4) | run 15 |
 | SLVT share | at most 35% of cells | 7.78% | own check, run 15 final netlist |
-| flops behind clock gates | at least 90% | 99.35% (run 15); 99.36% on the current RTL's netlist | own check |
-| idle power | at most 15% of full load | 9.1% (run 15, one-lane case of the old form); 3.3% on the current RTL's synthesized netlist | own check |
-| one lane busy | at most 45% of full load | 35.7% with one lane enabled and fed back to back (synthesized netlist, no tree or parasitics); the old one-shape-at-a-time case read 17.4% on run 15 and 12.1% on the same netlist | own check |
+| flops behind clock gates | at least 90% | 99.35% (run 15's final netlist); 41 more flops on the free clock in the current RTL | own check |
+| idle power | at most 15% of full load | 3.7% on the current RTL's synthesized netlist (no tree, no parasitics); 9.1% on run 15's final netlist | own check |
+| one lane busy | at most 45% of full load | 35.7% with one lane enabled and fed back to back (current RTL's synthesized netlist, no tree or parasitics); the old one-shape-at-a-time case read 17.4% on run 15's final netlist | own check |
 | scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through | own check, run 15 final netlist |
 
 The requirements estimate about 47,000 cells. The lock sets `cells` to
@@ -150,21 +151,26 @@ fails unless reset clears them.
 
 ## Open
 
-- Setup and hold at sign-off: measured on run 15 only. The changed RTL
-  (cost path and source select pipelined) has been built to global route
-  (run 17): end of tree stage -33.9 ps, TNS -1.28 ns with placement
-  parasitics, against -124.5 ps and -29.2 ns for the frozen RTL on the same
-  floorplan and tree (run 16).
+- Setup and hold at sign-off: measured on runs 15 and 16 only. The changed
+  RTL has been built to the tree stage (run 18: -12.2 ps, TNS -0.09 ns, hold
+  -0.4 ps with placement parasitics, against -124.5 ps and -29.2 ns for the
+  frozen RTL on the same floorplan and tree). On run 16 the extracted timing
+  was close to the global router's estimate and far from the placement
+  estimate.
+- Clock tree: the balance holds the gates' groups within 27 ps with
+  placement parasitics, but once routed they spread again (run 16: 212.7 ps
+  late skew); it has to be computed on global-route or routed parasitics.
 - Clock gate enables: once the branches are balanced, a gate's clock pin
-  arrives 100 to 200 ps ahead of its registers, and paths into gate enables
-  lead the setup misses (run 16); one enable cone starts at the input port
-  `src_valid`.
+  arrives 100 to 200 ps ahead of its registers (run 16). The gates now open
+  on registered terms (run 18: -12.2 ps, TNS -0.09 ns at the tree stage); the
+  last stage of the reset tree, which reaches every gate enable through six
+  buffer levels, is the next path to split.
 - Routing: the first pass still leaves about 39,000 violations, mostly M2
   end-of-line keep-outs and unfinished checks at pin access; the supply
   columns were about a tenth of them (run 16).
 - ECO route: the incremental route over a routed block stopped on a pin
   without access point and then did not converge (run 14), so the ECO stage
   routes every wire again, and a build through it does not fit a session.
-- Skew inside the gates' branches (101 to 124 ps late skew after the
-  balance), slew (12 pins on run 15), the floorplan check's utilisation on
-  the routed block, and sign-off's drop check on the new grid.
+- Slew (288 pins over the limit on run 16 without the ECO stage, 12 on run
+  15 after it), hold cells at 2.4% of area (run 16), and the floorplan
+  check's utilisation on the routed block (57.39% against 57%, run 16).
