@@ -181,8 +181,9 @@ pitch, as the rails' own resistance sets most of it. We keep a third of the
 budget as margin for the scaling and for the SRAMs' power, which is an
 estimate from their abstract model, so the drop may be at most 2%. Stacks
 two cuts wide give 1.90% and leave a third of the old grid's blocked M3
-tracks; one cut would give 2.29%. Sign-off's drop check on the routed block
-measures the result.
+tracks; one cut would give 2.29%. Sign-off's drop check on run 16's routed
+block read 2.10%, inside the budget but above the 2% we aimed for, so the
+scaling underestimates the drop by about a tenth.
 
 All via arrays above M2 have a cut pitch of 0.114 um. That is above the 0.078 um
 that V6 needs and the 0.114 um that V8 needs, so one pitch serves the whole
@@ -233,6 +234,17 @@ specification, clocks, gating and test):
   The pin loads 25 fF, which a ``BUFx4`` took 115 ps to drive on run 10.
 - The constraints are read again with propagated clocks, so that the port
   budgets count from the built tree's mean arrival.
+- The gates' branches are balanced (``flow/mrg/clock_balance.tcl``). Each
+  gate, and each leaf buffer of the free clock that drives only registers,
+  is a group with the registers and SRAMs below it. A group whose mean
+  arrival is more than 10 ps before the latest group's gets ``BUFx4`` cells
+  in front of its gate's clock pin or its leaf's input, in up to four rounds,
+  each sized by the delay that one buffer added in the round before. On run
+  16 the gates' clock inputs had spread from 204 to 525 ps at SS and the
+  groups' means from 401 to 553 ps; 567 buffers brought the groups within
+  27 ps and the late skew from 213.7 to 101.3 ps with placement parasitics.
+  Once routed, the groups spread again to 469 to 616 ps, so the balance
+  still has to move to global-route or routed parasitics.
 - The scan chains are stitched again (``flow/scan_restitch.tcl``): each keeps
   its registers and its ends, registers on one leaf net follow each other, and
   the leaf groups go in bins of 15 ps of early arrival, latest first, so that a
