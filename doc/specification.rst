@@ -552,24 +552,26 @@ Size
 ----
 
 The requirements estimate the block at about 47,000 cells. That figure is
-corrected here to about 136,000 cells with three lanes, from synthesis of the
+corrected here to about 144,000 cells with three lanes, from synthesis of the
 RTL at each lane count (``LANES=N make synth``, flat, SS, LVT flops):
 
-====== ======== ======= ============ ========
+====== ======== ======= ============ ==========
 lanes  cells    flops   clock gates  cell area
-====== ======== ======= ============ ========
-2      92,220   18,349  137          12,206 um2
-3      136,565  26,663  197          17,894 um2
-4      179,185  34,981  257          23,564 um2
-====== ======== ======= ============ ========
+====== ======== ======= ============ ==========
+2      97,858   18,349  137          12,714 um2
+3      144,364  26,663  197          18,673 um2
+4      188,075  34,981  257          24,398 um2
+====== ======== ======= ============ ==========
 
-A lane is about 43,500 cells, 8,316 flops, 60 gates and 5,679 um2 of cells
-(half the step from two to four lanes), and the shared units about 5,300
-cells, 1,717 flops and 17 gates. The cell area excludes the SRAMs. One cell in five is an inverter, since every flop of the kit has only an
-inverted output. Most of a lane's flops hold candidate motion, because a lane
+A lane is about 45,100 cells, 8,316 flops, 60 gates and 5,842 um2 of cells
+(half the step from two to four lanes), and the shared units about 7,600
+cells, 1,717 flops and 17 gates. The cell area excludes the SRAMs. One cell
+in five is an inverter, since every flop of the kit has only an inverted
+output. Most of a lane's flops hold candidate motion, because a lane
 works on three shapes at once and carries the full 85-bit motion of each
 shape's merge list from one stage to the next. Counted on lane 0 of the
-three-lane netlist:
+three-lane netlist (commit a3978fe, whose flops the later change of the gate
+enables kept):
 
 =========================================== =======
 registers                                   flops
