@@ -271,76 +271,3 @@ bench.
      - low
      - None in the RTL.
      - Synthesis cell statistics
-
-Gate enable review
-------------------
-
-With the gated branches balanced in the clock tree, every gate's clock pin
-arrived 100 to 200 ps ahead of its registers on the placed block, and the
-worst setup misses at SS were into gate enables: the source bank gate by
-131.4 ps from ``src_valid``, the lane root gate by 80.2 ps, the motion bank
-gate by 58.5 ps, a prediction gate by 45.7 ps, the collocated bank gate by
-45.0 ps, and the list entry gates by about 200 ps at global-route estimates.
-We moved these enables and the request gate's to registered conditions that
-cover the load, kept the exact condition on the registers, and took the port
-terms out of the bank gates (Microarchitecture, Clock gate enables).
-
-The change was reviewed by reading. The lane, list builder, source,
-collocated and motion RTL were read before and after. For each changed gate
-we listed the cycles in which the former gate opened and the new one does not
-(a port beat alone, a lane hand-off) and those in which only the new one
-opens (a shape held for another lane, a pruned candidate, a request held back
-for credit or timing), and checked for every register behind the gate that it
-keeps the same value in both. The bench, coverage and mutant runs were then
-repeated on the changed RTL, and the synthesized netlist was timed at SS with
-ideal clocks against the one before. Slacks below are from that netlist.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 3 30 8 35 24
-
-   * - #
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - 1
-     - Without its port term the source bank gate stays shut in a cycle in which only a load beat is accepted. ``read_bank_q`` and ``deliver_bank_q`` load the zero bank of an absent request in that cycle, so they would keep a stale bank.
-     - low
-     - Both run on the core clock and load on ``bank_load``, the former enable. ``load_held`` runs there too, on every cycle.
-     - Bench, unchanged, every result compared with the model
-   * - 2
-     - In the motion unit, ``hit_q`` loads in every cycle in which the former gate was open, a write accepted alone included, and ``renewed_q`` can stay set while that gate is shut after a hand-off. The new gate opens on a held shape instead, in other cycles.
-     - low
-     - Both run on the core clock on ``bank_load``. The write flags that a port beat sets run on the core clock.
-     - Bench, unchanged
-   * - 3
-     - The lane's root gate now also opens while a shape is held for another lane. An idle lane's ``slot_cycle`` would count on then, and ``slot_over_q`` and the source read registers would follow it.
-     - medium
-     - Every control register of the lane loads on ``lane_load``, the former enable. Those values are not seen at the ports while the lane is idle, so a mutant that holds ``lane_load`` high survives the mutant run.
-     - Mutant run (survivor in ``lane_load``, listed, with no bench check that can see it)
-   * - 4
-     - The exact conditions now select the loads of the list entries (2,550 flops) and of the lane's control registers. The pruning compare ends at the entries' load select (571.1 to 291.9 ps into ``stored``), so that path gains only the gate's clock lead, and the lane choice reaches ``slot_cycle`` through ``lane_load`` (430.6 to 338.8 ps).
-     - high
-     - None in this change. The list entry path needs the next placed run to judge, and may need the compare split.
-     - Next layout run's slack check
-   * - 5
-     - Opening the operand, queue entry, sorter item and result data gates on registered covers put their deep conditions on about 2,500 register loads. On a trial synthesis ``operand_rate`` lost 45 ps (386.2 to 340.9 ps), the queue entries 51 ps, the sorter items 342 ps, and the result data register took ``rst_n`` at 241.6 ps.
-     - medium
-     - Not kept. Those gates still open on their exact conditions (operand 402.5 ps, queue entries 385.6 ps, items 416.2 ps).
-     - Next layout run's slack check
-   * - 6
-     - The gates in front of the load, write, shape and result port registers, the event counters and the register port's request registers still open on a port's handshake. Their worst enable paths on the core clock have 323 to 398 ps of slack, close to the root gate's 403.8 ps before the change, which missed by 80.2 ps when placed.
-     - medium
-     - None yet. A registered cover exists (the port's ready, or a waiting result), but the ready is asserted through idle, and the port would reach every flop of the register.
-     - Next layout run's slack check
-   * - 7
-     - Synthesis grows from 136,565 to 144,364 cells with the same 26,663 flops. Buffers and ties aside, 135,510 cells remain against the size bar of 141,000.
-     - low
-     - None needed.
-     - Size check
-   * - 8
-     - The root, motion bank and request gates now open in cycles without a load, which adds clock power.
-     - low
-     - None. The power run was not repeated with this change.
-     - Next power run (idle at most 15% of full load, one lane busy at most 45%)

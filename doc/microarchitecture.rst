@@ -139,53 +139,3 @@ beats are taken.
 The motion read data of cycle ``g+1`` passes the bank's output and the
 crossbar, and the lane registers it on arrival. The source read data passes a
 register midway, so it arrives in cycle ``g+2``.
-
-Clock gate enables
-------------------
-
-Most gates open on their exact load condition, a registered valid bit or a
-short term of registers. The gates below open on a registered condition that
-covers the load, and their registers load on the exact condition through
-their own enable. Every one of them also opens on the registered reset where
-its registers have a reset.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - gate
-     - opens on
-     - registers load on
-   * - lane ``root_gate``
-     - ``busy``, or a shape held for any lane (``shape_held``)
-     - ``lane_load``: ``busy`` or the lane's own ``shape_valid``
-   * - lane ``template_gate``, ``prediction_gate``, ``tail_gate``
-     - ``slot_over_q`` while the source stage is valid
-     - ``stage_shift``
-   * - lane ``list_fields_gate``, builder ``setup_gate``
-     - ``shape_held``
-     - ``shape_valid``
-   * - builder ``gen_entry[k].entry_gate``
-     - ``candidate_valid`` while ``count`` is ``k``
-     - the append at entry ``k``
-   * - lane ``request_gate``
-     - template requests left (``template_done_q`` low), or prediction requests left once the template requests are sent
-     - ``request_issue``
-   * - motion ``bank_gate``
-     - ``mo_req``, ``write_held``, ``delivery_q`` or ``shape_held``
-     - ``older_q`` on a lane's hand-off, ``delivery_q`` in every open cycle
-   * - source and collocated ``bank_gate``
-     - lane requests, the held load beat or reads in flight
-     - as before
-
-The bank gates leave out their port terms, so some bank registers moved to
-the core clock:
-
-============================================================ ============================================
-register                                                     loads on
-============================================================ ============================================
-``load_held`` (source, collocated)                           every cycle
-``write_held``, ``history_done``, ``first_q`` (motion)       every cycle
-``read_bank_q``, ``deliver_bank_q`` (source)                 ``bank_load``, the former source bank enable
-``hit_q``, ``renewed_q`` (motion)                            ``bank_load``, the former motion bank enable
-============================================================ ============================================

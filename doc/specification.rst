@@ -510,41 +510,22 @@ core clock beside the lane's gate rather than below it, so no register is more
 than one gate from the root. With a stage gate below the lane's gate, the tree
 builder balanced the two-gate branches with delay chains, and each gate's
 clock then arrived over 300 ps ahead of the registers that drive its enable.
-A gate enable should come from registers through a few gates. With the gated
-branches balanced in the clock tree, a gate's clock pin arrives 100 to 200 ps
-before its registers, so an enable has that much less time than a path
-between registers. Where a gate's exact load condition is too deep for an
-enable, or reads the dispatcher's choice of lane, the gate opens on a
-registered condition that covers it, and the registers load on the exact
-condition. They then hold the same values in every cycle as under a gate on
-the exact condition. Microarchitecture, Clock gate enables, lists each gate
-with the condition that opens it and the one that loads its registers. The
-stage gates open on the registered copy of the slot count, the list stage
-while a shape is held. The operand, candidate queue and sorter item gates
-still open on their exact conditions, because a load select on their
-registers cost more than their enables gained. The end of a slot loads every
+Where a stage's exact load condition is too deep for a gate enable, the gate
+opens on an earlier registered condition that covers it (the slot count for
+the pipeline stages, a held shape for the list stage) and the registers load
+on the exact condition. That condition, the end of a slot, loads every
 stage register of the lane, about 3,300, so it is built from registered
 copies of the slot's end terms (slot count, source reads done, requests
 sent, prediction beats back, lane idle) and the list builder's own done flag. Each copy is loaded with
 the term's value for the next cycle, computed from the next state of the
 registers that the term reads, and equals the term in every cycle after
 reset; the RTL asserts this equality in simulation.
-The shared units are gated by their own activity. A bank gate leaves out its
-load or write port. A port beat alone sets only the buffer's held flag, and
-the few bank registers that it would also load run on the core clock with
-the enable that the gate had before. The gates in front of the load, write
-and shape port registers, the result port's output register, the event
-counters and the register port's request registers still open on the port's
-handshake. A registered condition covers each of them (the port's ready, or
-a waiting result for the result port), but the ready is asserted through
-idle, and with either the port would reach every flop of the register through
-its load enable instead of one gate.
-Every gate in front of a register with a reset includes the registered reset
-of its domain in its enable, so those gates are open in reset and the
-synchronous reset reaches every flop that has one, and every gate's test
-enable is ``scan_en``. The reset tree, the gate enables, the credit counters,
-the credit input flops and the held flags of the load and write buffers run
-on the ungated clock. The operands of the SAD trees and
+The shared units are gated by their own activity. Every gate in front of a
+register with a reset includes the registered reset of its domain in its
+enable, so those gates are open in reset and the synchronous reset reaches
+every flop that has one, and every gate's test enable is
+``scan_en``. The reset tree, the gate enables, the credit counters and the
+credit input flops run on the ungated clock. The operands of the SAD trees and
 comparators come from gated registers, so they hold still while a lane is
 idle.
 
@@ -552,26 +533,24 @@ Size
 ----
 
 The requirements estimate the block at about 47,000 cells. That figure is
-corrected here to about 144,000 cells with three lanes, from synthesis of the
+corrected here to about 136,000 cells with three lanes, from synthesis of the
 RTL at each lane count (``LANES=N make synth``, flat, SS, LVT flops):
 
-====== ======== ======= ============ ==========
+====== ======== ======= ============ ========
 lanes  cells    flops   clock gates  cell area
-====== ======== ======= ============ ==========
-2      97,858   18,349  137          12,714 um2
-3      144,364  26,663  197          18,673 um2
-4      188,075  34,981  257          24,398 um2
-====== ======== ======= ============ ==========
+====== ======== ======= ============ ========
+2      92,220   18,349  137          12,206 um2
+3      136,565  26,663  197          17,894 um2
+4      179,185  34,981  257          23,564 um2
+====== ======== ======= ============ ========
 
-A lane is about 45,100 cells, 8,316 flops, 60 gates and 5,842 um2 of cells
-(half the step from two to four lanes), and the shared units about 7,600
-cells, 1,717 flops and 17 gates. The cell area excludes the SRAMs. One cell
-in five is an inverter, since every flop of the kit has only an inverted
-output. Most of a lane's flops hold candidate motion, because a lane
+A lane is about 43,500 cells, 8,316 flops, 60 gates and 5,679 um2 of cells
+(half the step from two to four lanes), and the shared units about 5,300
+cells, 1,717 flops and 17 gates. The cell area excludes the SRAMs. One cell in five is an inverter, since every flop of the kit has only an
+inverted output. Most of a lane's flops hold candidate motion, because a lane
 works on three shapes at once and carries the full 85-bit motion of each
 shape's merge list from one stage to the next. Counted on lane 0 of the
-three-lane netlist (commit a3978fe, whose flops the later change of the gate
-enables kept):
+three-lane netlist:
 
 =========================================== =======
 registers                                   flops

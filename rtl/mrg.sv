@@ -218,7 +218,6 @@ module mrg #(
     .history_update        (history_update),
     .history_motion        (history_motion),
     .lane_taken            (shape_valid),
-    .shape_held            (shape_waiting),
     .mo_hold               (mo_hold),
     .mo_pend               (mo_pend),
     .mo_pend_addr          (mo_pend_addr),

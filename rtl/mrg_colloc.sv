@@ -109,11 +109,9 @@ module mrg_colloc #(
   end
 
   // BANK
-  // A beat accepted at the port only sets load_held, so that register runs on
-  // the core clock and the port stays out of the gate enable.
   mrg_clock_gate bank_gate (
     .clk     (clk),
-    .enable  (|col_req || load_held || |deliver_q || rst),
+    .enable  (|col_req || load_held || load_accept || |deliver_q || rst),
     .scan_en (scan_en),
     .gclk    (bank_clk)
   );
@@ -127,20 +125,14 @@ module mrg_colloc #(
     .rdata (col_rdata)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      load_held <= 1'b0;
-    end else begin
-      load_held <= held_next;
-    end
-  end
-
   always_ff @(posedge bank_clk) begin
     if (rst) begin
+      load_held <= 1'b0;
       beat_count <= '0;
       after_q <= '0;
       deliver_q <= '0;
     end else begin
+      load_held <= held_next;
       if (load_apply) begin
         beat_count <= beat_count + 8'd1;
       end

@@ -106,17 +106,11 @@ module mrg_lane #(
   // The root gate clocks only the lane's control registers. Stage gates sit on
   // the core clock beside it rather than below it, so that no register is more
   // than one gate from the root.
-  // The dispatcher's choice of lane is too deep for the enable, so the gate
-  // also opens while any shape is held, and the control registers load on
-  // lane_load alone.
   logic lane_clock;
-  logic lane_load;
-
-  assign lane_load = busy | shape_valid | rst;
 
   mrg_clock_gate root_gate (
     .clk     (clk),
-    .enable  (busy | shape_held | rst),
+    .enable  (busy | shape_valid | rst),
     .scan_en (scan_en),
     .gclk    (lane_clock)
   );
@@ -222,40 +216,38 @@ module mrg_lane #(
   assign busy = ~idle | (results_owed != 2'd0) | (credits != CREDITS_FULL) | sorter_busy;
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst) begin
-        list_valid <= 1'b0;
-        template_valid <= 1'b0;
-        prediction_valid <= 1'b0;
-        slot_cycle <= 5'd31;
+    if (rst) begin
+      list_valid <= 1'b0;
+      template_valid <= 1'b0;
+      prediction_valid <= 1'b0;
+      slot_cycle <= 5'd31;
+      slot_debt <= '0;
+      slot_parity <= 1'b0;
+      next_shape <= 1'b0;
+    end else begin
+      if (advance & idle) begin
         slot_debt <= '0;
-        slot_parity <= 1'b0;
-        next_shape <= 1'b0;
+      end else if (advance & (slot_cycle == 5'd22)) begin
+        slot_debt <= slot_debt - 3'd1;
+      end else if (advance & (slot_cycle > 5'd23)) begin
+        slot_debt <= debt_added[3] ? 3'd7 : debt_added[2:0];
+      end
+      if (advance) begin
+        list_valid <= shape_valid;
+        template_valid <= list_valid;
+        prediction_valid <= template_valid;
+        slot_cycle <= '0;
+        slot_parity <= ~slot_parity;
       end else begin
-        if (advance & idle) begin
-          slot_debt <= '0;
-        end else if (advance & (slot_cycle == 5'd22)) begin
-          slot_debt <= slot_debt - 3'd1;
-        end else if (advance & (slot_cycle > 5'd23)) begin
-          slot_debt <= debt_added[3] ? 3'd7 : debt_added[2:0];
-        end
-        if (advance) begin
-          list_valid <= shape_valid;
-          template_valid <= list_valid;
-          prediction_valid <= template_valid;
-          slot_cycle <= '0;
-          slot_parity <= ~slot_parity;
-        end else begin
-          if (shape_valid) begin
-            list_valid <= 1'b1;
-          end
-          if (slot_cycle != 5'd31) begin
-            slot_cycle <= slot_cycle + 5'd1;
-          end
-        end
         if (shape_valid) begin
-          next_shape <= ~next_shape;
+          list_valid <= 1'b1;
         end
+        if (slot_cycle != 5'd31) begin
+          slot_cycle <= slot_cycle + 5'd1;
+        end
+      end
+      if (shape_valid) begin
+        next_shape <= ~next_shape;
       end
     end
   end
@@ -412,33 +404,29 @@ module mrg_lane #(
   assign source_done = (source_next == 4'd8) & (source_flight == 2'b00);
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (source_granted) begin
-        source_address <= source_table[source_following[2:0]];
-      end else begin
-        source_address <= source_table[source_next[2:0]];
-      end
-      source_first_read <= source_next[2:0];
-      source_second_read <= source_first_read;
+    if (source_granted) begin
+      source_address <= source_table[source_following[2:0]];
+    end else begin
+      source_address <= source_table[source_next[2:0]];
     end
+    source_first_read <= source_next[2:0];
+    source_second_read <= source_first_read;
   end
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst) begin
-        source_next <= 4'd8;
+    if (rst) begin
+      source_next <= 4'd8;
+      source_primed <= 1'b0;
+      source_flight <= 2'b00;
+    end else begin
+      source_flight <= {source_flight[0], source_granted};
+      if (shape_valid) begin
+        source_next <= '0;
         source_primed <= 1'b0;
-        source_flight <= 2'b00;
       end else begin
-        source_flight <= {source_flight[0], source_granted};
-        if (shape_valid) begin
-          source_next <= '0;
-          source_primed <= 1'b0;
-        end else begin
-          source_primed <= 1'b1;
-          if (source_granted) begin
-            source_next <= source_following;
-          end
+        source_primed <= 1'b1;
+        if (source_granted) begin
+          source_next <= source_following;
         end
       end
     end
@@ -512,25 +500,25 @@ module mrg_lane #(
   assign list_stage.prediction_samples = list_prediction_samples;
 
   // A stage advances only at the end of its slot, so its gate opens on the
-  // registered copy of slot_over and the registers load on stage_shift,
-  // which is too deep for a gate enable.
+  // registered slot count and the registers load on stage_shift, which is
+  // too deep for a gate enable.
   mrg_clock_gate template_gate (
     .clk     (clk),
-    .enable  ((slot_over_q & list_valid) | rst),
+    .enable  ((slot_over & list_valid) | rst),
     .scan_en (scan_en),
     .gclk    (template_clock)
   );
 
   mrg_clock_gate prediction_gate (
     .clk     (clk),
-    .enable  ((slot_over_q & template_valid) | rst),
+    .enable  ((slot_over & template_valid) | rst),
     .scan_en (scan_en),
     .gclk    (prediction_clock)
   );
 
   mrg_clock_gate tail_gate (
     .clk     (clk),
-    .enable  ((slot_over_q & prediction_valid) | rst),
+    .enable  ((slot_over & prediction_valid) | rst),
     .scan_en (scan_en),
     .gclk    (tail_clock)
   );
@@ -587,23 +575,21 @@ module mrg_lane #(
 
   // Next entry and sorted position
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst | advance) begin
-        template_next <= '0;
-        template_select <= 10'd1;
-        prediction_next <= '0;
-        prediction_place <= 6'd1;
-      end else begin
-        if (template_issue) begin
-          template_next <= template_next + 4'd1;
-          template_select <= {template_select[8:0], 1'b0};
-        end
-        if (prediction_issue) begin
-          prediction_next <= prediction_next + 4'd1;
-        end
-        if (prediction_issue & prediction_next[0]) begin
-          prediction_place <= {prediction_place[4:0], 1'b0};
-        end
+    if (rst | advance) begin
+      template_next <= '0;
+      template_select <= 10'd1;
+      prediction_next <= '0;
+      prediction_place <= 6'd1;
+    end else begin
+      if (template_issue) begin
+        template_next <= template_next + 4'd1;
+        template_select <= {template_select[8:0], 1'b0};
+      end
+      if (prediction_issue) begin
+        prediction_next <= prediction_next + 4'd1;
+      end
+      if (prediction_issue & prediction_next[0]) begin
+        prediction_place <= {prediction_place[4:0], 1'b0};
       end
     end
   end
@@ -624,37 +610,33 @@ module mrg_lane #(
   logic [9:0]      prediction_choice;
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      for (int j = 0; j < 6; j++) begin
-        if (settled[j] & ~settled_shape[j]) begin
-          even_order[j] <= 10'd1 << settled_index[j];
-        end
-        if (settled[j] & settled_shape[j]) begin
-          odd_order[j] <= 10'd1 << settled_index[j];
-        end
+    for (int j = 0; j < 6; j++) begin
+      if (settled[j] & ~settled_shape[j]) begin
+        even_order[j] <= 10'd1 << settled_index[j];
+      end
+      if (settled[j] & settled_shape[j]) begin
+        odd_order[j] <= 10'd1 << settled_index[j];
       end
     end
   end
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst) begin
-        even_ready <= '0;
-        odd_ready <= '0;
-      end else begin
-        for (int j = 0; j < 6; j++) begin
-          if (template_start & ~template_stage.shape) begin
-            even_ready[j] <= 1'b0;
-          end
-          if (template_start & template_stage.shape) begin
-            odd_ready[j] <= 1'b0;
-          end
-          if (settled[j] & ~settled_shape[j]) begin
-            even_ready[j] <= 1'b1;
-          end
-          if (settled[j] & settled_shape[j]) begin
-            odd_ready[j] <= 1'b1;
-          end
+    if (rst) begin
+      even_ready <= '0;
+      odd_ready <= '0;
+    end else begin
+      for (int j = 0; j < 6; j++) begin
+        if (template_start & ~template_stage.shape) begin
+          even_ready[j] <= 1'b0;
+        end
+        if (template_start & template_stage.shape) begin
+          odd_ready[j] <= 1'b0;
+        end
+        if (settled[j] & ~settled_shape[j]) begin
+          even_ready[j] <= 1'b1;
+        end
+        if (settled[j] & settled_shape[j]) begin
+          odd_ready[j] <= 1'b1;
         end
       end
     end
@@ -710,35 +692,24 @@ module mrg_lane #(
   assign issue_index = template_done ? prediction_index : template_next;
   assign issue_kind = template_done ? {prediction_next[0], ~prediction_next[0]} : 2'd0;
 
-  // The request word's gate opens while a stage has requests left to send,
-  // from the registered copies of the done terms, and the word loads on the
-  // issue, whose credit and timing terms are too deep for a gate enable.
-  logic request_offer;
-
-  assign request_offer = (template_valid & ~template_done_q) | (prediction_valid & ~prediction_done_q & template_done_q);
-
   mrg_clock_gate request_gate (
     .clk     (clk),
-    .enable  (request_offer | rst),
+    .enable  (request_issue | rst),
     .scan_en (scan_en),
     .gclk    (request_clock)
   );
 
   always_ff @(posedge request_clock) begin
-    if (request_issue | rst) begin
-      ref_req_data <= {5'd0, issue_tag, issue_index, issue_geometry, issue_kind, scored_vector(issue_motion)};
-    end
+    ref_req_data <= {5'd0, issue_tag, issue_index, issue_geometry, issue_kind, scored_vector(issue_motion)};
   end
 
   // The raw reset stops the port alone. Requests issued inside in the cycles before the tree
   // stage arrives are lost with the rest of the lane state, so the deep issue logic sees only rst.
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst) begin
-        ref_req_valid <= 1'b0;
-      end else begin
-        ref_req_valid <= request_issue & ~quiet;
-      end
+    if (rst) begin
+      ref_req_valid <= 1'b0;
+    end else begin
+      ref_req_valid <= request_issue & ~quiet;
     end
   end
 
@@ -761,35 +732,31 @@ module mrg_lane #(
   assign burst_pop = response_valid & beat_last;
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (template_start | prediction_start) begin
-        burst_prediction[burst_tail] <= prediction_start;
-        burst_length[burst_tail] <= prediction_start ? prediction_total : template_stage.length;
-        burst_epoch[burst_tail] <= slot_parity;
-        burst_shape[burst_tail] <= prediction_start ? prediction_stage.shape : template_stage.shape;
-      end
+    if (template_start | prediction_start) begin
+      burst_prediction[burst_tail] <= prediction_start;
+      burst_length[burst_tail] <= prediction_start ? prediction_total : template_stage.length;
+      burst_epoch[burst_tail] <= slot_parity;
+      burst_shape[burst_tail] <= prediction_start ? prediction_stage.shape : template_stage.shape;
     end
   end
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst) begin
-        burst_valid <= '0;
-        burst_head <= '0;
-        burst_tail <= '0;
+    if (rst) begin
+      burst_valid <= '0;
+      burst_head <= '0;
+      burst_tail <= '0;
+      beat_count <= '0;
+    end else begin
+      if (template_start | prediction_start) begin
+        burst_valid[burst_tail] <= 1'b1;
+        burst_tail <= burst_tail + 2'd1;
+      end
+      if (burst_pop) begin
+        burst_valid[burst_head] <= 1'b0;
+        burst_head <= burst_head + 2'd1;
         beat_count <= '0;
-      end else begin
-        if (template_start | prediction_start) begin
-          burst_valid[burst_tail] <= 1'b1;
-          burst_tail <= burst_tail + 2'd1;
-        end
-        if (burst_pop) begin
-          burst_valid[burst_head] <= 1'b0;
-          burst_head <= burst_head + 2'd1;
-          beat_count <= '0;
-        end else if (response_valid) begin
-          beat_count <= beat_count + 4'd1;
-        end
+      end else if (response_valid) begin
+        beat_count <= beat_count + 4'd1;
       end
     end
   end
@@ -848,22 +815,20 @@ module mrg_lane #(
   // A slot that advances starts again at cycle 0, so its copy of slot_over
   // reads the debt only when the slot runs on.
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst) begin
-        slot_over_q <= 1'b1;
-        source_done_q <= 1'b1;
-        template_done_q <= 1'b1;
-        prediction_done_q <= 1'b1;
-        tail_done_q <= 1'b1;
-        idle_q <= 1'b1;
-      end else begin
-        slot_over_q <= (slot_cycle_next >= 5'd23) | ((slot_cycle_next == 5'd22) & ~advance & (slot_debt != '0));
-        source_done_q <= (source_next_next == 4'd8) & (source_flight_next == 2'b00);
-        template_done_q <= ~template_valid_next | (template_next_next == template_length_next);
-        prediction_done_q <= ~prediction_valid_next | (prediction_next_next == {prediction_count_next, 1'b0});
-        tail_done_q <= (burst_valid_next & burst_prediction_next & (burst_epoch_next ^ {4{slot_parity_next}})) == '0;
-        idle_q <= ~list_valid_next & ~template_valid_next & ~prediction_valid_next & (burst_valid_next == '0);
-      end
+    if (rst) begin
+      slot_over_q <= 1'b1;
+      source_done_q <= 1'b1;
+      template_done_q <= 1'b1;
+      prediction_done_q <= 1'b1;
+      tail_done_q <= 1'b1;
+      idle_q <= 1'b1;
+    end else begin
+      slot_over_q <= (slot_cycle_next >= 5'd23) | ((slot_cycle_next == 5'd22) & ~advance & (slot_debt != '0));
+      source_done_q <= (source_next_next == 4'd8) & (source_flight_next == 2'b00);
+      template_done_q <= ~template_valid_next | (template_next_next == template_length_next);
+      prediction_done_q <= ~prediction_valid_next | (prediction_next_next == {prediction_count_next, 1'b0});
+      tail_done_q <= (burst_valid_next & burst_prediction_next & (burst_epoch_next ^ {4{slot_parity_next}})) == '0;
+      idle_q <= ~list_valid_next & ~template_valid_next & ~prediction_valid_next & (burst_valid_next == '0);
     end
   end
 
@@ -903,12 +868,10 @@ module mrg_lane #(
   end
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst) begin
-        response_valid <= 1'b0;
-      end else begin
-        response_valid <= ref_rsp_valid;
-      end
+    if (rst) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= ref_rsp_valid;
     end
   end
 
@@ -1123,24 +1086,22 @@ module mrg_lane #(
   end
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst) begin
-        candidate_write <= QUEUE_DEPTH'(1);
-        candidate_read <= QUEUE_DEPTH'(1);
-        term_read <= QUEUE_DEPTH'(1);
-        candidate_fill <= '0;
-      end else begin
-        if (candidate_push) begin
-          candidate_write <= {candidate_write[QUEUE_DEPTH-2:0], candidate_write[QUEUE_DEPTH-1]};
-        end
-        if (candidate_pop) begin
-          candidate_read <= {candidate_read[QUEUE_DEPTH-2:0], candidate_read[QUEUE_DEPTH-1]};
-        end
-        if (term_pop) begin
-          term_read <= {term_read[QUEUE_DEPTH-2:0], term_read[QUEUE_DEPTH-1]};
-        end
-        candidate_fill <= candidate_fill + {2'd0, candidate_push} - {2'd0, candidate_pop};
+    if (rst) begin
+      candidate_write <= QUEUE_DEPTH'(1);
+      candidate_read <= QUEUE_DEPTH'(1);
+      term_read <= QUEUE_DEPTH'(1);
+      candidate_fill <= '0;
+    end else begin
+      if (candidate_push) begin
+        candidate_write <= {candidate_write[QUEUE_DEPTH-2:0], candidate_write[QUEUE_DEPTH-1]};
       end
+      if (candidate_pop) begin
+        candidate_read <= {candidate_read[QUEUE_DEPTH-2:0], candidate_read[QUEUE_DEPTH-1]};
+      end
+      if (term_pop) begin
+        term_read <= {term_read[QUEUE_DEPTH-2:0], term_read[QUEUE_DEPTH-1]};
+      end
+      candidate_fill <= candidate_fill + {2'd0, candidate_push} - {2'd0, candidate_pop};
     end
   end
 
@@ -1186,14 +1147,12 @@ module mrg_lane #(
   end
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst) begin
-        operand_valid <= 1'b0;
-        product_valid <= 1'b0;
-      end else begin
-        operand_valid <= candidate_push;
-        product_valid <= operand_valid;
-      end
+    if (rst) begin
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      operand_valid <= candidate_push;
+      product_valid <= operand_valid;
     end
   end
 
@@ -1280,24 +1239,22 @@ module mrg_lane #(
   end
 
   always_ff @(posedge lane_clock) begin
-    if (lane_load) begin
-      if (rst) begin
+    if (rst) begin
+      rs_valid <= 1'b0;
+      ranked <= 1'b0;
+      results_owed <= 2'd0;
+    end else begin
+      if (result_load) begin
+        rs_valid <= 1'b1;
+      end else if (rs_take1) begin
         rs_valid <= 1'b0;
-        ranked <= 1'b0;
-        results_owed <= 2'd0;
-      end else begin
-        if (result_load) begin
-          rs_valid <= 1'b1;
-        end else if (rs_take1) begin
-          rs_valid <= 1'b0;
-        end
-        if (finish) begin
-          ranked <= 1'b1;
-        end else if (result_load) begin
-          ranked <= 1'b0;
-        end
-        results_owed <= results_owed + {1'b0, prediction_start} - {1'b0, rs_take1 & rs_valid};
       end
+      if (finish) begin
+        ranked <= 1'b1;
+      end else if (result_load) begin
+        ranked <= 1'b0;
+      end
+      results_owed <= results_owed + {1'b0, prediction_start} - {1'b0, rs_take1 & rs_valid};
     end
   end
 

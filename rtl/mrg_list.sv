@@ -366,9 +366,6 @@ module mrg_list (
     end
   end
 
-  // The append waits on the pruning compare, which is too deep for a gate
-  // enable, so each entry's gate opens while a candidate is offered to its
-  // position and the entry loads on the append.
   for (genvar k = 0; k < 10; k++) begin : gen_entry
     localparam logic [3:0] POSITION = k;
     logic        entry_clock;
@@ -378,15 +375,13 @@ module mrg_list (
 
     mrg_clock_gate entry_gate (
       .clk     (clk),
-      .enable  ((candidate_valid & (count == POSITION)) | rst),
+      .enable  ((append & (count == POSITION)) | rst),
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      if ((append & (count == POSITION)) | rst) begin
-        stored <= offered;
-      end
+      stored <= offered;
     end
 
     assign entry[k] = stored;

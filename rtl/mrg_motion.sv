@@ -23,7 +23,6 @@ module mrg_motion #(
 
   // LANE READS
   input  logic [LANES-1:0]     lane_taken,       // shape_valid of each lane
-  input  logic                 shape_held,       // the dispatcher holds a shape for some lane
   input  logic [LANES-1:0]     mo_hold,
   input  logic [LANES*9-1:0]   mo_pend,
   input  logic [LANES*90-1:0]  mo_pend_addr,
@@ -81,7 +80,6 @@ module mrg_motion #(
   logic [LANES-1:0]                 request;
   logic [LANES-1:0]                 grant;
   logic [7:0]                       word;
-  logic                             bank_load;
 
   assign pend_addr = mo_pend_addr;
 
@@ -196,16 +194,9 @@ module mrg_motion #(
   end
 
   // BANKS
-  // The gate opens on registered terms alone: a held shape stands for the
-  // lane choice, and the port term is left out. The write flags that a port
-  // beat sets run on the core clock. The address compare and the renewal
-  // flags load on bank_load, the enable that this gate had before, and run
-  // on the core clock as well, because a beat can arrive with the gate shut.
-  assign bank_load = |mo_req || write_held || write_accept || |delivery_q || |lane_taken || rst;
-
   mrg_clock_gate bank_gate (
     .clk     (clk),
-    .enable  (|mo_req || write_held || |delivery_q || shape_held || rst),
+    .enable  (|mo_req || write_held || write_accept || |delivery_q || |lane_taken || rst),
     .scan_en (scan_en),
     .gclk    (bank_clk)
   );
@@ -221,11 +212,15 @@ module mrg_motion #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       write_held <= 1'b0;
       history_done <= 1'b0;
+      older_q <= '0;
+      delivery_q <= '0;
       first_q <= 1'b0;
+      hit_q <= '0;
+      renewed_q <= '0;
     end else begin
       write_held <= held_next;
       if (write_accept) begin
@@ -233,25 +228,6 @@ module mrg_motion #(
       end else if (history_update) begin
         history_done <= 1'b1;
       end
-      first_q <= write_accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hit_q <= '0;
-      renewed_q <= '0;
-    end else if (bank_load) begin
-      hit_q <= hit;
-      renewed_q <= lane_taken;
-    end
-  end
-
-  always_ff @(posedge bank_clk) begin
-    if (rst) begin
-      older_q <= '0;
-      delivery_q <= '0;
-    end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int other = 0; other < LANES; other++) begin
           if (lane_taken[other]) begin
@@ -262,6 +238,9 @@ module mrg_motion #(
         end
       end
       delivery_q <= bank_grant;
+      first_q <= write_accept;
+      hit_q <= hit;
+      renewed_q <= lane_taken;
     end
   end
 

@@ -76,7 +76,6 @@ module mrg_source #(
   logic [LANES-1:0]             request;
   logic [LANES-1:0]             grant;
   logic [7:0]                   word;
-  logic                         bank_load;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -146,15 +145,9 @@ module mrg_source #(
   end
 
   // BANKS
-  // The gate opens on registered terms alone. A beat accepted at the port
-  // only sets load_held, which runs on the core clock for that reason, and
-  // the read bank registers, which also load in that cycle, run there on
-  // bank_load, the enable that this gate had with the port term.
-  assign bank_load = |src_req || load_held || load_accept || |read_grant_q || |deliver_q || rst;
-
   mrg_clock_gate bank_gate (
     .clk     (clk),
-    .enable  (|src_req || load_held || |read_grant_q || |deliver_q || rst),
+    .enable  (|src_req || load_held || load_accept || |read_grant_q || |deliver_q || rst),
     .scan_en (scan_en),
     .gclk    (bank_clk)
   );
@@ -187,32 +180,18 @@ module mrg_source #(
     assign midway[bank] = midway_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      load_held <= 1'b0;
-    end else begin
-      load_held <= held_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_bank_q <= '0;
-      deliver_bank_q <= '0;
-    end else if (bank_load) begin
-      read_bank_q <= read_bank;
-      deliver_bank_q <= read_bank_q;
-    end
-  end
-
   always_ff @(posedge bank_clk) begin
     if (rst) begin
+      load_held <= 1'b0;
       beat_count <= '0;
       bank_after_q <= '0;
       bank_read_q <= '0;
       read_grant_q <= '0;
+      read_bank_q <= '0;
       deliver_q <= '0;
+      deliver_bank_q <= '0;
     end else begin
+      load_held <= held_next;
       if (load_apply) begin
         beat_count <= beat_count + 9'd1;
       end
@@ -223,7 +202,9 @@ module mrg_source #(
         bank_read_q[bank] <= |bank_grant[bank];
       end
       read_grant_q <= src_gnt;
+      read_bank_q <= read_bank;
       deliver_q <= read_grant_q;
+      deliver_bank_q <= read_bank_q;
     end
   end
 

@@ -42,7 +42,7 @@ lanes to the east beside their reference-channel pins.
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
 | coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off's coverage check, current RTL |
-| mutants | sign-off's bars | 90% caught, 100% in control logic | sign-off's mutant check, current RTL |
+| mutants | sign-off's bars | 27 of 30 caught, 20 of 20 in control logic | sign-off's mutant check, current RTL |
 | cells | about 47,000 (requirement's estimate) | 144,364 at synthesis (specification's corrected plan); sign-off's size check counts 135,510 without buffers and ties against the lock's 141,000 | synthesis, current RTL |
 | outline | 3:2, 53%, die at most 54,814 um2 | 286.74 x 191.16 um (54,814 um2), 53.13% at floorplan | floorplan stage |
 | floorplan check | passes on the routed block | fails on run 15 (utilisation 57.19% against 53% + 4) | run 15 |
@@ -54,8 +54,8 @@ lanes to the east beside their reference-channel pins.
 
 The requirements estimate about 47,000 cells. The lock sets `cells` to
 94,000, so sign-off's size bar is 141,000. The specification corrects the
-plan to about 144,000 cells with three lanes and derives it from synthesis
-at two to four lanes ("Size"): a lane is about 45,100 cells, because it
+plan to about 136,000 cells with three lanes and derives it from synthesis
+at two to four lanes ("Size"): a lane is about 43,500 cells, because it
 carries the full motion of three overlapping shapes' merge lists.
 
 ## Repository
@@ -115,34 +115,26 @@ RTL asserts in every run that each registered term of a lane's slot end
 equals the term it copies and that no beat of an older burst is due when a
 lane's source stage advances, and the bench checks the 8-cycle result bound
 and, in the one-lane run, that the lane finishes a shape every 24 cycles.
-Sign-off's mutant check on the current RTL catches 27 of 30 mutants (90%,
-and 100% in control logic). The three survivors:
+Sign-off's mutant check on the current RTL catches 27 of 30 mutants (20 of
+20 in control logic). The three survivors change nothing at the ports:
 
 - bit 99 of a decided-motion word as written to a bank, which no read path
   passes on (the lanes take bits 84:0);
 - a reset bit of the collocated bank's arbitration order, which matters only
   when two lanes ask in the same cycle, and lanes start at least two cycles
   apart;
-- the reset term held at 1 in a lane's ``lane_load``, which loads the lane's
-  control registers while the lane is idle. Read against the RTL, those
-  values are overwritten before any of them reaches a port, so no bench check
-  can see it (the design review, "Clock gate enables"); this was not shown
-  by simulation.
-
-On the RTL before the gate enable change (commit bef42e6) the survivors were
-the first two and the reset value of lane 1's slot debt (bit 2 set, so the
-lane leaves reset owing four cycles). The debt is read only while a slot
-runs, at slot cycle 22 and when a busy lane advances past cycle 23. Reset
-leaves the slot count at 31 until the lane's first advance, and an idle lane
-leaves idle only through an advance, which loads a debt of zero, so the reset
-value is overwritten in the cycle the first shape enters, before it is read.
-Sign-off's proof of that mutant timed out; the debt logic is the same as in
-the RTL on which the proof had passed.
+- the reset value of lane 1's slot debt (bit 2 set, so the lane leaves reset
+  owing four cycles). The debt is read only while a slot runs, at slot cycle
+  22 and when a busy lane advances past cycle 23. Reset leaves the slot count
+  at 31 until the lane's first advance, and an idle lane leaves idle only
+  through an advance, which loads a debt of zero, so the reset value is
+  overwritten in the cycle the first shape enters, before it is read.
+  Sign-off's proof of this mutant timed out after the cost path change; the
+  debt logic is the same as in the RTL on which that proof passed.
 
 For the first two, a copy of the RTL with the mutation gave port traces
-equal to the unmutated design's in all twelve runs on commit a7faab4; that
-comparison was not repeated after the gate enable change, which touched the
-collocated and motion banks' control. For the slot debt, a copy with the
+equal to the unmutated design's in all twelve runs (commit a7faab4; the RTL
+of those places has not changed since). For the third, a copy with the
 mutation, and one with every lane's debt reset to 7, gave port traces and
 bench output equal to the unmutated design's in all twelve runs and in four
 further sets of the twelve with other seeds (commit bef42e6); with the clear
