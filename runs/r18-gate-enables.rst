@@ -10,8 +10,8 @@ lane 1's root gate -80.2 ps, the motion and collocated bank gates -58.5 and
 RTL now opens each of these gates on a registered condition that covers its
 exact load condition, with no port in a bank gate's enable, and loads the
 registers behind it on the exact condition (the design review, "Clock gate
-enables"). Run 18 builds that RTL (run 17's RTL with this change) with the
-same flow, to the tree stage on 3 threads and on to global route.
+enables"). Run 18 builds that RTL (run 17's RTL with this change, commit 6f48148) with
+the same flow, on 3 threads, to global route.
 
 Synthesized netlist, SS, ideal clocks, unplaced (slack into the enable, ps;
 the worst path that does not start at the reset register):

@@ -16,7 +16,7 @@ Run 16 is the RTL of commit 55a2734 again, on the facing-pair floorplan, the
 18.9 um grid and the balanced tree; run 17 is the RTL with the lane's cost
 path and source select pipelined (commit a3978fe) on the same floorplan,
 built to global route on 3 threads; run 18 adds clock gates opened on
-registered terms (commit 6f48148), built on 3 threads.
+registered terms (commit 6f48148, backed out after it), built on 3 threads.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -61,4 +61,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 17  global    3      -230.8     -34.1      -61.4     0          n/a    31,370       Run 17
 18  place     3      -84.2      -14.2      not run   16         n/a    30,509       Run 18
 18  tree      3      -12.2      -0.1       -0.4      n/a        n/a    32,005       Run 18
+18  global    3      -358.3     -508.8     -41.2     0          n/a    32,047       Run 18
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

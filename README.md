@@ -13,9 +13,9 @@ block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 run 15 (frozen RTL of commit 55a2734): routing, DRC, LVS, drop, power and the
 logic checks pass, and setup, hold, slew and the port skew bar miss. Since
 then the floorplan, grid and clock tree have been redesigned (run 16,
-routed clean in 83 minutes), the lane's cost path and source select have
-been pipelined (run 17) and the clock gates open on registered terms (run
-18); no build of the changed RTL has been routed yet. Each run's record
+routed clean in 83 minutes) and the lane's cost path and source select have
+been pipelined (run 17, built to global route); no build of the changed RTL
+has been routed yet. Each run's record
 and the runs table are in `runs/`, and every open item stands in
 `signoff/pending`.
 
@@ -43,12 +43,12 @@ lanes to the east beside their reference-channel pins.
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
 | coverage | 90% of lines and branches | lines 100%, branches 99.69% | sign-off's coverage check, current RTL |
 | mutants | sign-off's bars | 27 of 30 caught, 20 of 20 in control logic | sign-off's mutant check, current RTL |
-| cells | about 47,000 (requirement's estimate) | 144,364 at synthesis (specification's corrected plan); sign-off's size check counts 135,510 without buffers and ties against the lock's 141,000 | synthesis, current RTL |
+| cells | about 47,000 (requirement's estimate) | 136,565 at synthesis (specification's corrected plan: about 136,000); lock allows 141,000 | synthesis, current RTL |
 | outline | 3:2, 53%, die at most 54,814 um2 | 286.74 x 191.16 um (54,814 um2), 53.13% at floorplan | floorplan stage |
 | floorplan check | passes on the routed block | fails on run 15 (utilisation 57.19% against 53% + 4) | run 15 |
 | SLVT share | at most 35% of cells | 7.78% | own check, run 15 final netlist |
-| flops behind clock gates | at least 90% | 99.35% (run 15's final netlist); 41 more flops on the free clock in the current RTL | own check |
-| idle power | at most 15% of full load | 3.7% on the current RTL's synthesized netlist (no tree, no parasitics); 9.1% on run 15's final netlist | own check |
+| flops behind clock gates | at least 90% | 99.35% (run 15's final netlist); 99.36% on the current RTL's synthesized netlist | own check |
+| idle power | at most 15% of full load | 3.3% on the current RTL's synthesized netlist (no tree, no parasitics); 9.1% on run 15's final netlist | own check |
 | one lane busy | at most 45% of full load | 35.7% with one lane enabled and fed back to back (current RTL's synthesized netlist, no tree or parasitics); the old one-shape-at-a-time case read 17.4% on run 15's final netlist | own check |
 | scan | 16 chains, every flop | 16 of 16 chains, 26,225 flops shifted through | own check, run 15 final netlist |
 
@@ -152,19 +152,21 @@ fails unless reset clears them.
 ## Open
 
 - Setup and hold at sign-off: measured on runs 15 and 16 only. The changed
-  RTL has been built to the tree stage (run 18: -12.2 ps, TNS -0.09 ns, hold
-  -0.4 ps with placement parasitics, against -124.5 ps and -29.2 ns for the
-  frozen RTL on the same floorplan and tree). On run 16 the extracted timing
-  was close to the global router's estimate and far from the placement
-  estimate.
+  RTL has been built to global route (run 17: -230.8 ps, TNS -34.1 ns,
+  against -212.6 ps and -193.4 ns for the frozen RTL on the same floorplan
+  and tree). On run 16 the extracted timing was close to the global
+  router's estimate and far from the placement estimate.
 - Clock tree: the balance holds the gates' groups within 27 ps with
   placement parasitics, but once routed they spread again (run 16: 212.7 ps
   late skew); it has to be computed on global-route or routed parasitics.
 - Clock gate enables: once the branches are balanced, a gate's clock pin
-  arrives 100 to 200 ps ahead of its registers (run 16). The gates now open
-  on registered terms (run 18: -12.2 ps, TNS -0.09 ns at the tree stage); the
-  last stage of the reset tree, which reaches every gate enable through six
-  buffer levels, is the next path to split.
+  arrives 100 to 200 ps ahead of its registers, and paths into gate enables
+  lead the misses (runs 16 and 17); one enable cone starts at the input port
+  `src_valid`, and the last stage of the reset tree reaches every gate
+  enable through six buffer levels. Opening the gates on registered terms
+  (run 18) met at the tree stage but read -358.3 ps and TNS -508.8 ns at
+  global route, because the list entries' compare chain then ended at a load
+  select over 2,550 flops; it was backed out.
 - Routing: the first pass still leaves about 39,000 violations, mostly M2
   end-of-line keep-outs and unfinished checks at pin access; the supply
   columns were about a tenth of them (run 16).
