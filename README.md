@@ -15,9 +15,8 @@ logic checks pass, and setup, hold, slew and the port skew bar miss. Since
 then the floorplan, grid and clock tree have been redesigned (run 16,
 routed clean in 83 minutes) and the lane's cost path and source select have
 been pipelined (run 17, built to global route); no build of the changed RTL
-has been routed yet. Each run's record
-and the runs table are in `runs/`, and every open item stands in
-`signoff/pending`.
+has been routed yet. Each run's record and the runs table are in `runs/`,
+and every open item stands in `signoff/pending`.
 
 ![routed layout of mrg](runs/mrg_route.png)
 
@@ -31,13 +30,13 @@ lanes to the east beside their reference-channel pins.
 | target | requirement | measured | from |
 |---|---|---|---|
 | setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | -70.7 ps, TNS -20.15 ns, 1,245 of 53,510 endpoints (run 15, after the ECO stage); -208.4 ps, TNS -140.5 ns on run 16, routed without the ECO stage, worst at clock gate enables | sign-off run 15; flow's extracted report run 16 |
-| hold | at SS, TT and FF | -36.3 ps at SS, -29.0 ps at TT, -26.2 ps at FF | sign-off, run 15 |
+| hold | at SS, TT and FF | -36.3 ps at SS, -29.0 ps at TT, -26.2 ps at FF (run 15, after the ECO stage); -60.2, -51.7 and -52.2 ps (run 16, no ECO stage) | sign-off, runs 15 and 16 |
 | clock skew | at most 60 ps among `clk` sinks at SS (closure target) | 208.4 ps late skew (run 15, extracted); run 16: 124.2 ps after the tree stage with placement parasitics, 212.7 ps once routed and extracted | own clock report |
 | port registers | within sign-off's port skew bar (47.15 ps at SS) | 44 of 1,371 over, worst 150.7 ps (run 14, sign-off); 9 of 1,344 beyond 30 ps of the mean, worst 42.7 ps (run 16, tree stage, own report) | sign-off run 14; own report run 16 |
 | hold cells | under 1% of cell area (closure target) | 7,325 cells, 2.4% (run 16, tree stage); 14,204, 4.9% (run 15) | runs 16 and 15 |
-| slew and capacitance | no pin over its limit | 12 pins over the slew limit at SS, worst 0.336 ns | sign-off, run 15 |
-| routing | clean, one full route in the build, within 90 minutes | run 16: clean after eight passes in 83 minutes with pin access, first pass 39,037 violations in 21.7 min (run 14: 4 h 27 min, 42,844 in 70.5 min) | router log, run 16 |
-| DRC, LVS | clean | pass | sign-off, run 15 |
+| slew and capacitance | no pin over its limit | 12 pins over the slew limit at SS, worst 0.336 ns (run 15, after the ECO stage's slew repair); 288, worst 0.515 ns (run 16, no ECO stage) | sign-off, runs 15 and 16 |
+| routing | clean, one full route in the build, within 90 minutes | run 16: clean after eight passes in 83 minutes with pin access, first pass 39,037 violations in 21.7 min (run 14: 4 h 27 min, 42,844 in 70.5 min); sign-off's routing check passes | router log and sign-off, run 16 |
+| DRC, LVS | clean | pass (run 15); not run on run 16 | sign-off, run 15 |
 | static drop | at most 3% of the supply | 2.10% on the 18.9 um grid (run 16; 1.90% estimated from the grid sweep); 0.62% on the old grid (run 15) | sign-off's ir check, runs 16 and 15 |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
@@ -45,7 +44,7 @@ lanes to the east beside their reference-channel pins.
 | mutants | sign-off's bars | 27 of 30 caught, 20 of 20 in control logic | sign-off's mutant check, current RTL |
 | cells | about 47,000 (requirement's estimate) | 136,565 at synthesis (specification's corrected plan: about 136,000); lock allows 141,000 | synthesis, current RTL |
 | outline | 3:2, 53%, die at most 54,814 um2 | 286.74 x 191.16 um (54,814 um2), 53.13% at floorplan | floorplan stage |
-| floorplan check | passes on the routed block | fails on run 15 (utilisation 57.19% against 53% + 4) | run 15 |
+| floorplan check | passes on the routed block | fails on utilisation: 57.39% against 53% + 4 (run 16), 57.19% (run 15) | own check, runs 16 and 15 |
 | SLVT share | at most 35% of cells | 7.78% | own check, run 15 final netlist |
 | flops behind clock gates | at least 90% | 99.35% (run 15's final netlist); 99.36% on the current RTL's synthesized netlist | own check |
 | idle power | at most 15% of full load | 3.3% on the current RTL's synthesized netlist (no tree, no parasitics); 9.1% on run 15's final netlist | own check |
@@ -96,7 +95,8 @@ SIGNOFF PASS counts as signed off.
 Each stage runs again only when the content of its inputs changes, and every
 stage key holds `THREADS`, so a later call with another thread count rebuilds
 from synthesis. On 12 threads run 16 took 22 minutes to placement, 35 for
-the tree stage and 21.7 minutes for the router's first pass. The ECO stage's
+the tree stage, 12 for global routing and 83 for detailed routing to a
+clean layout, and finishing 6 minutes. The ECO stage's
 route still takes every signal wire away and routes the block again (3 h 47
 min on run 15), so a build through it is two full routes; `ECO=0` finishes
 the routed block without it. The whole sign-off run took 3 h 41 min on run
