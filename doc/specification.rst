@@ -14,10 +14,11 @@ Costs are approximate by intent. Templates and predictions use source samples
 and integer-pel reference samples, and every candidate is scored on one
 vector.
 
-This document fixes the function, the formats and the timing contract. Ports
-and registers are listed in the Interface document, the floorplan and power
-grid in the Floorplan document, and the rules for the chip around the block in
-the Integration notes.
+This document fixes the function, the formats, the timing contract and the
+floorplan and clocking. Ports and registers are listed in the Interface
+document, and the rules for the chip around the block in the Integration
+notes. The Floorplan and power grid document derives the floorplan, grid and
+clock tree in full, and their main sizes and margins stand here.
 
 Parameters
 ----------
@@ -482,7 +483,7 @@ port and fanned out through a registered tree of three stages, and the units
 are reset by the last stage. Let E0 be the first ``clk`` edge that samples
 ``rst_n`` low and E1 the first that samples it high again. No transfer happens
 on any port at the edges from E0+1 to E1+2, because the ready and valid
-outputs take the raw ``rst_n`` and every tree stage into their next state. The
+outputs take the raw ``rst_n`` and the reset tree into their next state. The
 first transfer after a reset can happen at E1+3, when every unit is out of
 reset.
 
@@ -569,3 +570,141 @@ other control and operands                  776
 Carrying merge indices instead of motion between the stages would shrink the
 lane, but it is a change of the lane's storage plan and is not made. The cell
 count of the estimate and the measured one stand side by side in the README.
+
+Floorplan and clocking
+----------------------
+
+The block is one flat rectangle, 3:2 wide. The six large SRAMs stand in
+facing pairs along the north edge in the west half, the collocated bank
+below the source pair, and the three lanes fill the east side beside their
+reference channel pins. The Floorplan and power grid document gives the
+scripts' rules, section by section, and the runs that set them.
+
+Outline
+~~~~~~~
+
+Utilisation is the area of the standard cells with their scan flops, plus the
+SRAMs, over the core. It is 53%. The outline was sized from the frozen RTL's
+netlist (run 10) and is fixed as a goal of at most 54,814 um2 of die:
+
+=============================== ===================== ==========================================
+quantity                        value                 derivation
+=============================== ===================== ==========================================
+standard cells                  17,537 um2            synthesis, run 10
+scan increase                   1,912 um2             26,225 flops, 0.0729 um2 each
+SRAMs                           9,129 um2             six 16.72 x 84.0 um, one 16.72 x 42.0 um
+sized area                      28,577 um2            sum
+core target                     53,920 um2            sized area over 0.53
+die                             286.74 x 191.16 um    54,813 um2, height a multiple of 1.08 um
+core                            284.58 x 189.00 um    die less 1.08 um (four rows) each side
+utilisation                     53.13%                floorplan stage, run 10
+=============================== ===================== ==========================================
+
+The die height is the root of (1.5 H - 2m)(H - 2m) = A for the core target A
+and the margin m, rounded to whole rows, and the width is 1.5 times that.
+Scan flops replace plain ones after the floorplan, so the stage counts the
+flops and adds the difference for each. The current RTL is larger than the
+frozen one (Size), and repair and hold cells add more. Run 16's routed block,
+of the frozen RTL, reads 57.39%, over the floorplan check's bar of 57%.
+
+SRAMs and channels
+~~~~~~~~~~~~~~~~~~
+
+The M9 strap pairs are centred on every bank and every channel, so the bank
+sizes follow from the strap pitch p = 18.9 um and the bank width
+w = 16.72 um:
+
+=============================== ============ ======================================
+size                            value        derivation
+=============================== ============ ======================================
+channel between a pair's pins   21.08 um     2p - w
+gap between pairs               2.18 um      p - w, at least the two 1.08 um halos
+pair pitch                      56.7 um      3p
+lanes' width                    115.58 um    the core east of the third pair
+lane band on the east edge      63.0 um      core height over three lanes
+=============================== ============ ======================================
+
+In each pair the west bank is mirrored, so both pin edges face the channel,
+which holds the pair's logic, its registers behind the pins and its hold
+buffers. The margin in a channel is set by hold. A ``fakeram_256x128`` has
+138 inputs and needs about 50 ps of hold at every corner, about five
+``BUFx2`` an input. A channel serving two banks then needs 2.3 um of row
+width for hold buffers, 3.8 um at the placement density of 0.6, out of
+18.92 um of rows between the halos. Its vertical tracks (M3, M5 and M7)
+number about 1,300 against the 532 signal pins that face it.
+
+Power grid
+~~~~~~~~~~
+
+============== ======= ========= ========= ===========================================
+shapes         layer   width     pitch     notes
+============== ======= ========= ========= ===========================================
+rails          M1, M2  0.018 um  0.54 um   every row edge
+straps         M9      1.2 um    18.9 um   VDD and VSS 0.6 um apart, the supply pins
+mesh           M8      0.1 um    2.16 um   at the middle of a row
+stacks         V2-V8   2 cuts    0.114 um  under every strap at every rail
+============== ======= ========= ========= ===========================================
+
+The pitch of 18.9 um is the smallest that centres a pair on every bank and
+channel with the halos clear (p at least w plus two halos, 18.88 um). The
+stack width is set by the drop budget, since each stack blocks the vertical
+tracks from M3 to M7 above the cells under it. We keep a third of the 3%
+budget as margin for the estimate, so the grid aims at 2%:
+
+=================== ============= ============== ====================================
+stacks at 18.9 um   M3 blocked    drop           from
+=================== ============= ============== ====================================
+one cut             0.8%          2.29%          grid sweep, scaled to run 15
+two cuts            1.9%          1.90%          grid sweep, scaled to run 15
+three cuts          3.4%          1.76%          grid sweep, scaled to run 15
+two cuts, built     n/a           2.10%          run 16, sign-off's drop check
+=================== ============= ============== ====================================
+
+Two cuts free most of the tracks that the old grid blocked (11.07 um, three
+cuts, 5.9% of M3, where run 12 found 3,569 of 4,302 M3 shorts and spacing
+errors of the router's first pass). The built grid reads 2.10%, inside the
+3% budget and above the 2% aim. The drop rests on the SRAMs' assumed power
+(3 mW per 256x128, 2 mW per 256x64), so it is an estimate.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree from its north pin. The root buffer is a
+``BUFx12f``, a leaf buffer drives at most 16 sinks within 30 um, and every
+clock gate hangs on the root net, so no register is more than one gate from
+the root. The SRAMs' clock pins are taken off the tree builder's macro tree
+and driven by a ``BUFx12f`` beside each pin from the nearest leaf of its own
+gated net. The tree stage then pads the early gates' branches with buffers
+until every gate's group has its mean arrival within 10 ps of the latest
+group's.
+
+=========================== ============== ==================================================
+target                      bar            margin it sets
+=========================== ============== ==================================================
+skew among ``clk`` sinks    60 ps at SS    943 - 30 - 60 = 853 ps for the worst register
+                                           pair, and a short path needs up to 60 + 8 =
+                                           68 ps of delay for hold
+port registers              47.15 ps       5% of the period from the mean arrival at every
+                                           corner, which leaves 330 - 30 - 47.15 = 252.85 ps
+                                           on the east edge for the wire, derate and setup
+clock pin slew              60 ps at TT    the kit's bar at sign-off, met by the leaf size
+                                           and by a buffer of its own for every register
+                                           group more than 45 um from its leaf
+=========================== ============== ==================================================
+
+The flow aims the port registers at 30 ps. None of the three targets is met
+yet:
+
+- The skew was 124.2 ps after the tree stage with placement parasitics and
+  212.7 ps routed and extracted (run 16), and 130.5 ps after the tree stage
+  of run 17.
+- The worst port register stood 52.0 ps from the mean, with 121 of 1,344
+  beyond 30 ps (run 16, routed and extracted). Sign-off's clock check found
+  44 of 1,371 over 47.15 ps at SS (run 14).
+- One of 26,225 clock pins was over the slew bar, at 88.9 ps (run 14,
+  sign-off).
+
+The balance is computed on the placement estimate of the clock wires, and
+the routed groups spread again (run 16: means from 468.9 to 616.4 ps, against
+535 to 562 ps at the tree stage), so it has to move to routed or global-route
+parasitics.
