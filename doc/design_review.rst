@@ -38,7 +38,7 @@ First review
      - A synchronous reset cannot reach flops behind a closed clock gate, so ``res_valid`` can keep a random 1 after reset.
      - high
      - Every gate enable includes its domain's registered reset, and the reset tree and gate enables run on the ungated clock.
-     - Gate-level bench runs from random starts and all ones (sign-off ``gatesim``), and the four-state Icarus run of the project's own checks
+     - Gate-level bench runs from random starts and all ones (sign-off's ``gatesim``, pass on runs 14 and 15), and our four-state Icarus reset run (pass on run 15's RTL and final netlist)
    * - 5
      - ``rst_n`` in mid-traffic while the fetch unit still answers old requests pushes credits to 28, and a credit pulse is lost while a lane's gate is closed.
      - high
@@ -165,7 +165,7 @@ on registered conditions. It was reviewed in the same way as the plan.
      - The dispatcher's shape gate, and the gates in front of the load, write, result and register-port data registers, have no reset in their enable, so those registers are unknown through reset.
      - low
      - None. These registers have no reset and are read only after their own transfer. The rule that every enable includes the reset exists so that reset reaches every flop that has one.
-     - Four-state reset run (no control output unknown after reset)
+     - Our four-state reset run, no control output unknown after reset (pass on run 15's RTL and final netlist)
 
 Slot end review
 ---------------
@@ -192,17 +192,17 @@ resets) without a difference at the outputs or in the stage registers.
      - The four-state reset run no longer compiled, since Icarus reads no concurrent assertion and rejects the implication operator even with assertions off.
      - medium
      - The ``stage_shift`` assertion is a plain expression, and the four-state run compiles with assertions off. The bench checks the assertions.
-     - Four-state reset run on the RTL (pass)
+     - Our four-state reset run with assertions off (pass on the RTL of runs 10 and 15)
    * - 2
      - ``reset_seen`` has no way to fall, so from a random start the assertions may check before the first reset and raise a false alarm.
      - low
      - None. It cannot hide a mismatch, and the bench's reset acts from time 0. A comment says so.
-     - Bench (16 of 16)
+     - Sign-off's bench check, 16 of 16 items (run 14)
    * - 3
      - ``list_ready`` had no reader left.
      - low
      - Removed.
-     - Synthesis
+     - Synthesis of the frozen RTL without it (run 10)
    * - 4
      - With the combinational ``tail_done`` feeding only the lane's early call for a shape, a mutant of it survived: a waiting shape entered a lane one cycle late.
      - low
@@ -265,9 +265,34 @@ bench.
      - The ranker's worst input is now the candidate queue's head (merge index into the compare), 544.3 ps on the synthesized netlist at SS against 512.7 ps from the cost register. On run 15 the same source missed setup into the result registers by 12.9 ps.
      - low
      - None before the next layout run.
-     - Next layout run's slack check
+     - Run 17, to global route only. After the tree stage none of the lane's cost, ranker or result registers is among the worst endpoints, and at global route lane 0's list builder leads. No routed and extracted timing of this RTL exists yet, so no run closes the case.
    * - 7
      - Synthesis counts 136,565 cells against 132,345 for 462 more flops. The rate term multipliers, whose RTL did not change, map to about 530 more cells each in every lane.
      - low
      - None in the RTL.
-     - Synthesis cell statistics
+     - Synthesis of run 17 (136,565 cells, 26,663 flops)
+
+Gate enable change
+------------------
+
+Once the tree balanced the gates' branches (run 16), paths into clock gate
+enables led the setup misses. We opened the large gates on registered
+conditions that cover their loads, kept the exact conditions on the
+registers, and reviewed the change by reading in the same way. One case of
+that review decided it, and the change was backed out after run 18, so the
+RTL is that of run 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 35 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The exact conditions then select the loads of the list entries (2,550 flops), and the pruning compare ends at that load select, so the compare path gains only the gate's clock lead.
+     - high
+     - Change backed out. The gate enables that miss setup once the branches are balanced stay open, with no fix in the RTL yet.
+     - Run 18: -12.2 ps at the tree stage with placement parasitics, but -358.3 ps and TNS -508.8 ns at global route, against run 17's -230.8 ps and -34.1 ns. No run covers the open enables yet.
