@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was read against the requirements for faults in ordinary
-operation, at limits, errors and mode changes, and against the budgets. Each
+Before design work the specification was read against the requirements
+for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. Each
 finding below was shown with a worked case. The fix is part of the specification, and the last column names the
 bench run or flow run that covers it. A run named here exists in the bench's
 run list unless the row says otherwise.
@@ -140,7 +140,7 @@ Clock gate review
 The first clock tree (run 5) showed the lane's stage gates hanging below the
 lane gate and most gate enables missing setup. The change that followed
 moves the stage gates beside the lane gate and opens the large stage gates
-on registered conditions. It was reviewed in the same way as the plan.
+on registered conditions. It was reviewed in the same way as the specification.
 
 .. list-table::
    :header-rows: 1

@@ -568,8 +568,9 @@ other control and operands                  776
 =========================================== =======
 
 Carrying merge indices instead of motion between the stages would shrink the
-lane, but it is a change of the lane's storage plan and is not made. The cell
-count of the estimate and the measured one stand side by side in the README.
+lane, but it changes how the lane stores its lists and is not made. The cell
+count of the estimate and the measured one stand side by side in the table
+of targets and measured results.
 
 Floorplan and clocking
 ----------------------
@@ -578,14 +579,16 @@ The block is one flat rectangle, 3:2 wide. The six large SRAMs stand in
 facing pairs along the north edge in the west half, the collocated bank
 below the source pair, and the three lanes fill the east side beside their
 reference channel pins. The Floorplan and power grid document gives the
-scripts' rules, section by section, and the runs that set them.
+scripts' rules and the runs that set them, in its sections Outline, SRAMs,
+Pins, Power grid and Clock tree.
 
 Outline
 ~~~~~~~
 
 Utilisation is the area of the standard cells with their scan flops, plus the
 SRAMs, over the core. It is 53%. The outline was sized from the frozen RTL's
-netlist (run 10) and is fixed as a goal of at most 54,814 um2 of die:
+netlist (run 10) and is fixed as a goal of at most 54,814 um2 of die
+(Floorplan and power grid, Outline):
 
 =============================== ===================== ==========================================
 quantity                        value                 derivation
@@ -612,7 +615,7 @@ SRAMs and channels
 
 The M9 strap pairs are centred on every bank and every channel, so the bank
 sizes follow from the strap pitch p = 18.9 um and the bank width
-w = 16.72 um:
+w = 16.72 um (Floorplan and power grid, SRAMs):
 
 =============================== ============ ======================================
 size                            value        derivation
@@ -649,7 +652,8 @@ The pitch of 18.9 um is the smallest that centres a pair on every bank and
 channel with the halos clear (p at least w plus two halos, 18.88 um). The
 stack width is set by the drop budget, since each stack blocks the vertical
 tracks from M3 to M7 above the cells under it. We keep a third of the 3%
-budget as margin for the estimate, so the grid aims at 2%:
+budget as margin for the estimate, so the grid aims at 2% (Floorplan and
+power grid, Power grid):
 
 =================== ============= ============== ====================================
 stacks at 18.9 um   M3 blocked    drop           from
@@ -676,7 +680,7 @@ the root. The SRAMs' clock pins are taken off the tree builder's macro tree
 and driven by a ``BUFx12f`` beside each pin from the nearest leaf of its own
 gated net. The tree stage then pads the early gates' branches with buffers
 until every gate's group has its mean arrival within 10 ps of the latest
-group's.
+group's (Floorplan and power grid, Clock tree).
 
 =========================== ============== ==================================================
 target                      bar            margin it sets
