@@ -199,7 +199,7 @@ reset             during                                        after
 ================= ============================================= ================================================
 ``rst_n`` alone   ``shp_ready``, ``mw_ready``, ``src_ready``,   A shape, write or load beat offered at E1 is
                   ``col_ready``, ``res_valid`` and              held off and can be accepted at E1+3. Every lane
-                  ``ref_req_valid`` fall at E0. Shapes in       is enabled, ``LAMBDA`` and ``RATE`` are 0, the
+                  ``ref_req_valid`` are low from E0 on. Shapes in       is enabled, ``LAMBDA`` and ``RATE`` are 0, the
                   flight end without a result, and each lane's  history table is empty and the load counters
                   credits return to 16. No register access is   start again from beat 0. The SRAMs keep their
                   performed from E0+1 to E1+2.                  contents.
@@ -251,8 +251,8 @@ kit behind the wrappers ``mrg_sram_256x128`` and ``mrg_sram_256x64``. Their
 Liberty has a typical view only, so the constraints derate them by 10% early
 and late, twice the 5% on the standard cells, at every corner. Every timing
 figure through an SRAM (the motion, collocated and source reads and the bank
-inputs' setup and hold) is therefore an estimate, and so are the power and
-drop figures above. The GDS holds the SRAMs as empty cells (run 7), and
+inputs' setup and hold) is therefore an estimate, and so is the drop figure
+above. The GDS holds the SRAMs as empty cells (run 7), and
 sign-off's DRC and LVS took them as black boxes (run 13). The chip must
 supply the real memories and time the block again with their models.
 
@@ -267,8 +267,8 @@ output, so the data inverts at every flop of a chain, and a pattern must
 allow for each chain's length. The tree stage orders each chain again by clock
 arrival, so the final netlist holds the order.
 
-- Shift: both clocks at 10 ns with ``scan_en`` high. ``scan_en`` is also the
-  test enable of every clock gate, so every gated flop shifts.
+- In shift mode both clocks run at 10 ns with ``scan_en`` high. ``scan_en``
+  is also the test enable of every clock gate, so every gated flop shifts.
 - No chain ends on a synchroniser's first stage.
 - Our own scan shift check shifted all 16 chains through the final netlist
   of run 15 (26,225 flops). Shift mode met setup on run 15, and its hold

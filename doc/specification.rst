@@ -613,8 +613,8 @@ of the frozen RTL, reads 57.39%, over the floorplan check's bar of 57%.
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
 
-The M9 strap pairs are centred on every bank and every channel, so the bank
-sizes follow from the strap pitch p = 18.9 um and the bank width
+The M9 strap pairs are centred on every bank and every channel, so the
+channel and gap sizes follow from the strap pitch p = 18.9 um and the bank width
 w = 16.72 um (Floorplan and power grid, SRAMs):
 
 =============================== ============ ======================================
@@ -709,6 +709,6 @@ yet:
   sign-off).
 
 The balance is computed on the placement estimate of the clock wires, and
-the routed groups spread again (run 16: means from 468.9 to 616.4 ps, against
-535 to 562 ps at the tree stage), so it has to move to routed or global-route
-parasitics.
+the routed groups spread again (on run 16 their means ranged from 468.9 to
+616.4 ps, against 535 to 562 ps at the tree stage), so it has to move to
+routed or global-route parasitics.
