@@ -199,10 +199,11 @@ reset             during                                        after
 ================= ============================================= ================================================
 ``rst_n`` alone   ``shp_ready``, ``mw_ready``, ``src_ready``,   A shape, write or load beat offered at E1 is
                   ``col_ready``, ``res_valid`` and              held off and can be accepted at E1+3. Every lane
-                  ``ref_req_valid`` are low from E0 on. Shapes in       is enabled, ``LAMBDA`` and ``RATE`` are 0, the
-                  flight end without a result, and each lane's  history table is empty and the load counters
-                  credits return to 16. No register access is   start again from beat 0. The SRAMs keep their
-                  performed from E0+1 to E1+2.                  contents.
+                  ``ref_req_valid`` are low from E0 on.         is enabled, ``LAMBDA`` and ``RATE`` are 0, the
+                  Shapes in flight end without a result, and    history table is empty and the load counters
+                  each lane's credits return to 16. No          start again from beat 0. The SRAMs keep their
+                  register access is performed from E0+1 to     contents.
+                  E1+2.
 ``csr_rst_n``     ``csr_ack`` is low, and the core and its      The port takes a new request at the fourth
 alone             traffic go on. A request already taken is     ``csr_clk`` edge that samples ``csr_rst_n`` high
                   performed once and never acknowledged. One    at the earliest, once the core's acknowledge
