@@ -67,7 +67,8 @@ GLOBAL_INPUTS = $(BUILD_DIR)/1_floorplan.odb flow/setup.tcl flow/$(BLOCK)/setup.
 PLACE_INPUTS = $(BUILD_DIR)/2_1_global.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/place.tcl $(SDC)
 CTS_INPUTS = $(BUILD_DIR)/2_place.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/cts.tcl \
   flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/clock_balance.tcl flow/clock_report.tcl flow/reports.tcl flow/scan_restitch.tcl $(SDC)
-GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/3_cts.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl flow/reports.tcl $(SDC)
+GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/3_cts.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl flow/reports.tcl \
+  flow/$(BLOCK)/clock_balance.tcl flow/clock_report.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD_DIR)/4_1_global_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl \
   flow/reports.tcl flow/clock_report.tcl $(SDC)

@@ -23,19 +23,58 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+  report_tns -digits 1
+
+  # LATENCY BALANCE ON THE ROUTER'S PARASITICS
+  # The tree stage balances its groups on placement parasitics, which the routes do not keep: on
+  # run 17 the groups' mean arrivals lay within 26 ps of each other after the tree stage and
+  # spread from 492 to 616 ps at global route, with the free clock's registers earliest, since
+  # the gated branches carry the longer wires. The same balance runs again here, with the
+  # router's parasitics and an incremental route after each round.
+  set pad_prefix clkbuf_route_pad
+  set balance_update {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+  global_route -start_incremental
+  source $flow_dir/$block_name/clock_balance.tcl
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  source $flow_dir/clock_report.tcl
 
   # REPAIR ON ROUTED PARASITICS
-  # Slew and capacitance only. Timing repair on the global router's parasitics updates them
-  # through the router after each change: on run 11, setup repair of the worst 5% took 80
-  # minutes (-107.2 to -62.5 ps), and hold repair then went at about one endpoint a second
-  # over some 15,000. The tree stage repairs setup on placement parasitics, and the ECO stage
-  # repairs hold and setup on the extracted ones.
+  # The router's wires are far longer than the placement's estimate where the lanes' logic
+  # fills the channels between the SRAMs (run 17: a 30 um net of lane 0's list builder routed
+  # in 73.5 um, 12.5 fF of wire against 5.3 fF), so the tree stage's repair leaves those paths
+  # short. Setup and hold are repaired here on the router's parasitics, which read within a
+  # few ps of extraction on run 16 (setup -212.6 ps against -208.4, hold -49.5 against -60.2),
+  # so that the detailed route draws the final netlist and no ECO stage is needed. The hold
+  # margin covers run 16's 10.7 ps between the two.
   if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+
+    set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $hold_cells
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
+    set_case_analysis 0 [get_ports scan_en]
+    set_dont_use $hold_cells
   }
 
   global_route -start_incremental
   detailed_placement
+  optimize_mirroring
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
   check_supplies

@@ -146,7 +146,145 @@ proc gated {inst} {
 }
 
 set block [ord::get_db_block]
+proc arrival_at {iterm} {
+  set pin [sta::get_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    return $arrival
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The least need for delay below a clock pin: its own group's need and that of every gate and
+# loose register further down. A register below a group's pin is counted in the group's mean;
+# a loose one sits beside buffers or gates on a mixed net of the free clock and counts alone.
+proc subtree_need {iterm in_group} {
+  global group_need need_below
+  set key [$iterm getId]
+  if {[info exists need_below($key)]} {
+    return $need_below($key)
+  }
+  set least ""
+  if {[info exists group_need($key)]} {
+    set least $group_need($key)
+    set in_group 1
+  }
+  set net [output_net [$iterm getInst]]
+  if {$net ne "NULL"} {
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal] || [$sink getId] == $key} {
+        continue
+      }
+      set inst [$sink getInst]
+      if {[is_clock_cell $inst]} {
+        set below [subtree_need $sink [expr {$in_group && ![string match ICG* [[$inst getMaster] getName]]}]]
+      } elseif {!$in_group} {
+        set arrival [arrival_at $sink]
+        set below [expr {$arrival eq "" ? "" : $::target - $arrival}]
+      } else {
+        continue
+      }
+      if {$below ne "" && ($least eq "" || $below < $least)} {
+        set least $below
+      }
+    }
+  }
+  set need_below($key) $least
+  return $least
+}
+
+proc insert_pads {clock_pin count} {
+  global pad_master pad_prefix pad_count
+  set block [ord::get_db_block]
+  lassign [$clock_pin getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set source_net [$clock_pin getNet]
+    set pad [odb::dbInst_create $block $pad_master ${pad_prefix}_$pad_count]
+    set net [odb::dbNet_create $block clknet_${pad_prefix}_$pad_count]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect $source_net
+    [$pad findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $pad setLocation [expr {int($x)}] [expr {int($y)}]
+    $pad setPlacementStatus PLACED
+    incr pad_count
+  }
+}
+
+# From the root down, each clock pin takes as many buffers as the least need below it allows,
+# less what the pins above it already took. A delay that a whole branch needs is so added
+# once at the branch's top rather than at each of its leaves.
+proc pad_branches {net applied} {
+  global pad_delay pads_above
+  set added 0
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal] || ![is_clock_cell [$sink getInst]]} {
+      continue
+    }
+    set need [subtree_need $sink 0]
+    if {$need eq ""} {
+      continue
+    }
+    set count [expr {int(($need - $applied) / $pad_delay)}]
+    if {$count > 0} {
+      insert_pads $sink $count
+      incr added $count
+    }
+    set count [expr {max($count, 0)}]
+    set pads_above([$sink getId]) $count
+    set below [output_net [$sink getInst]]
+    if {$below ne "NULL"} {
+      incr added [pad_branches $below [expr {$applied + $count * $pad_delay}]]
+    }
+  }
+  return $added
+}
+
+# Buffers of this round on the path from a group's clock pin up to the port
+proc pads_on_path {iterm first} {
+  global pad_prefix
+  set count 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set upper [$driver getInst]
+    if {[regexp "^${pad_prefix}_(\\d+)\$" [$upper getName]] && [regexp {(\d+)$} [$upper getName] -> number] && $number >= $first} {
+      incr count
+    }
+    set input [$upper findITerm A]
+    if {$input eq "NULL"} {
+      set input [$upper findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $count
+}
+
+if {![info exists pad_prefix]} {
+  set pad_prefix clkbuf_pad
+}
+if {![info exists balance_update]} {
+  set balance_update {detailed_placement; estimate_parasitics -placement}
+}
+set block [ord::get_db_block]
 set groups [balance_groups]
+set root_net [[$block findBTerm clk] getNet]
 set pad_count 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set means {}
@@ -168,13 +306,18 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     break
   }
 
-  if {[info exists padded]} {
+  if {[info exists round_first]} {
     set total_shift 0.0
     set total_count 0
-    foreach {index before count} $padded {
-      set after [lindex $means $index]
-      set total_shift [expr {$total_shift + $after - $before}]
-      incr total_count $count
+    foreach group $groups before $previous_means after $means {
+      if {$before eq "" || $after eq ""} {
+        continue
+      }
+      set count [pads_on_path [lindex $group 1] $round_first]
+      if {$count > 0} {
+        set total_shift [expr {$total_shift + $after - $before}]
+        incr total_count $count
+      }
     }
     if {$total_count > 0 && $total_shift > 0} {
       set pad_delay [expr {$total_shift / $total_count}]
@@ -182,38 +325,21 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     puts [format "Balance round %d: one buffer adds %.1f ps" $round $pad_delay]
   }
 
-  set added 0
-  set padded {}
-  set index -1
+  array unset group_need
+  array unset need_below
+  array unset pads_above
   foreach group $groups mean $means {
-    incr index
-    if {$mean eq "" || $target - $mean <= $balance_window} {
-      continue
-    }
-    lassign $group inst clock_pin sinks
-    set count [expr {int(($target - $mean) / $pad_delay)}]
-    if {$count == 0} {
-      continue
-    }
-    lappend padded $index $mean $count
-    lassign [$clock_pin getAvgXY] found x y
-    for {set index 0} {$index < $count} {incr index} {
-      set source_net [$clock_pin getNet]
-      set pad [odb::dbInst_create $block $pad_master clkbuf_pad_$pad_count]
-      set net [odb::dbNet_create $block clknet_pad_$pad_count]
-      $net setSigType CLOCK
-      [$pad findITerm A] connect $source_net
-      [$pad findITerm Y] connect $net
-      $clock_pin disconnect
-      $clock_pin connect $net
-      $pad setLocation [expr {int($x)}] [expr {int($y)}]
-      $pad setPlacementStatus PLACED
-      incr pad_count
-      incr added
+    if {$mean ne ""} {
+      set group_need([[lindex $group 1] getId]) [expr {$target - $mean}]
     }
   }
+  set round_first $pad_count
+  set previous_means $means
+  set added [pad_branches $root_net 0.0]
   puts "Balance round $round: $added clock buffers added"
-  detailed_placement
-  estimate_parasitics -placement
+  if {$added == 0} {
+    break
+  }
+  eval $balance_update
 }
-puts "$pad_count clock buffers balance the groups"
+puts "[expr {$pad_count}] clock buffers ($pad_prefix) balance the groups"
