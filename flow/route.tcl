@@ -52,7 +52,8 @@ if {$step eq "global"} {
   # short. Setup and hold are repaired here on the router's parasitics, which read within a
   # few ps of extraction on run 16 (setup -212.6 ps against -208.4, hold -49.5 against -60.2),
   # so that the detailed route draws the final netlist and no ECO stage is needed. The hold
-  # margin covers run 16's 10.7 ps between the two.
+  # margin covers run 16's 10.7 ps between the two. With 15 ps, on run 17, it took 7,613 endpoints
+  # and more than 40 minutes.
   if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
     repair_design -slew_margin 20 -cap_margin 10
     global_route -start_incremental
@@ -67,9 +68,18 @@ if {$step eq "global"} {
     set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $hold_cells
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
+    repair_timing -hold -hold_margin 12 -setup_margin 0 -verbose
     set_case_analysis 0 [get_ports scan_en]
     set_dont_use $hold_cells
+
+    # The hold cells' own wires cost setup that the resizer's estimate misses: on run 17, after
+    # the incremental route that placed them, the worst setup slack read -86.9 ps against -31.1
+    # before. Setup is repaired once more on the rerouted nets.
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   }
 
   global_route -start_incremental
