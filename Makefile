@@ -39,7 +39,7 @@ route: $(BUILD_DIR)/4_route.odb
 eco: $(BUILD_DIR)/4_2_eco.odb
 final: $(BUILD_DIR)/final/$(BLOCK).odb
 gds: $(BUILD_DIR)/final/$(BLOCK).gds
-views: $(BUILD_DIR)/views/$(BLOCK)_ss.lib $(BUILD_DIR)/views/$(BLOCK)_ff.lib
+views: $(addprefix $(BUILD_DIR)/views/,$(BLOCK)_ss.lib $(BLOCK)_ff.lib $(BLOCK).lef $(BLOCK).v $(BLOCK)_lvs.v)
 ci-flow: place
 
 # Runs every step even after one has failed, and counts them
@@ -157,6 +157,8 @@ $(BUILD_DIR)/final/$(BLOCK).odb: $(BUILD_DIR)/final.key
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/5_final.log
 
+$(BUILD_DIR)/final/$(BLOCK).spef: $(BUILD_DIR)/final/$(BLOCK).odb ;
+
 # GDS
 # The layer file's LEF paths count from the DEF's folder. The SRAMs have no layout in the kit,
 # so their cells stay empty in the stream.
@@ -171,6 +173,7 @@ $(BUILD_DIR)/final/klayout.lyt: $(BUILD_DIR)/final/$(BLOCK).odb
 	  --output $@ --lef-files $(KIT_LEFS) --reference-dir $(BUILD_DIR)/final
 
 $(BUILD_DIR)/final/$(BLOCK).gds: $(BUILD_DIR)/final/$(BLOCK).odb $(BUILD_DIR)/final/klayout.lyt
+	@mkdir -p $(LOGS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(BUILD_DIR)/final/$(BLOCK).def \
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/final/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/5_gds.log
@@ -188,22 +191,43 @@ congestion:
 	convert $(BUILD_DIR)/congestion.png -resize 60% -colors 64 $(CONGESTION_IMAGE)
 
 # HAND-OFF VIEWS
+VIEW_DIR := $(BUILD_DIR)/views
+
 # The timing views take the functional constraints without the input driving cell, which the
 # model would otherwise count into every arc from the clock port.
-$(BUILD_DIR)/views/$(BLOCK).sdc: $(SDC)
+$(VIEW_DIR)/$(BLOCK).sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(BUILD_DIR)/views/$(BLOCK)_%.lib: $(BUILD_DIR)/final/$(BLOCK).odb $(BUILD_DIR)/views/$(BLOCK).sdc flow/views.tcl
+$(VIEW_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/final/$(BLOCK).odb $(VIEW_DIR)/$(BLOCK).sdc flow/views.tcl
+	@mkdir -p $(LOGS)
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
-# The views handed to chip integration, in one folder
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-handoff: gds views
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/final/$(BLOCK).gds $(BUILD_DIR)/final/$(BLOCK).v $(BUILD_DIR)/final/$(BLOCK).spef \
-	  $(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK)_ss.lib $(BUILD_DIR)/views/$(BLOCK)_ff.lib \
-	  flow/$(BLOCK)/func.sdc flow/$(BLOCK)/shift.sdc $(HANDOFF_DIR)/
+$(VIEW_DIR)/$(BLOCK).lef $(VIEW_DIR)/$(BLOCK).v $(VIEW_DIR)/$(BLOCK)_lvs.v &: $(BUILD_DIR)/final/$(BLOCK).odb flow/abstract.tcl
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+# The views handed to chip integration, in one folder. The kit has one RC set, so both corners
+# share the one extracted SPEF.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_LAYOUT := $(BLOCK).gds $(BLOCK).spef
+HANDOFF_VIEWS := $(BLOCK).lef $(BLOCK).v $(BLOCK)_lvs.v $(BLOCK)_ss.lib $(BLOCK)_ff.lib
+HANDOFF_MODES := func.sdc shift.sdc
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_MODES))
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LAYOUT)): $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODES)): $(HANDOFF_DIR)/%: flow/$(BLOCK)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_FILES)
 
 # CI
 ci-signoff:

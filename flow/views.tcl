@@ -27,6 +27,3 @@ read_sdc $view_dir/$block_name.sdc
 # VIEWS
 set suffix [string tolower $corner]
 write_timing_model -library_name ${block_name}_$suffix -cell_name $block_name $view_dir/${block_name}_$suffix.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$block_name.lef
-}
