@@ -26,4 +26,33 @@ read_sdc $view_dir/$block_name.sdc
 
 # VIEWS
 set suffix [string tolower $corner]
-write_timing_model -library_name ${block_name}_$suffix -cell_name $block_name $view_dir/${block_name}_$suffix.lib
+set model $view_dir/${block_name}_$suffix.lib
+write_timing_model -library_name ${block_name}_$suffix -cell_name $block_name $model
+
+# SUPPLY PINS
+# The model writer lists the block's supply pins as data inputs. They are rewritten as supply
+# pins with a voltage map, as in the kit's libraries, so that the next level does not time them.
+set file [open $model]
+set text [read $file]
+close $file
+regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+set voltage_maps ""
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+  append voltage_maps "  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : 0}]);\n"
+  set pg_pin "pg_pin(\"$name\") {\n      pg_type : $pg_type;\n      voltage_name : \"$name\";\n    }"
+  if {[regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text $pg_pin text] != 1} {
+    error "the $corner model has no pin $name"
+  }
+}
+if {[regsub {\n(\s*nom_voltage[^\n]*\n)} $text "\n\\1$voltage_maps" text] != 1} {
+  error "the $corner model has no nominal voltage"
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
