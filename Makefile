@@ -228,6 +228,7 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODES)): $(HANDOFF_DIR)/%: flow/$(BLOCK)/%
 	cp $< $@
 
 handoff: $(HANDOFF_FILES)
+	$(MAKE) --no-print-directory check-handoff
 
 # CI
 ci-signoff:

@@ -69,3 +69,63 @@ Host rules
   ``csr_ack`` before it offers the shape.
 - Tags of shapes in flight should differ, since results leave in completion
   order and are matched by tag.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into one folder
+(``build/mrg/handoff``) and then reads them all back with
+``make check-handoff``. The check reads the abstract and both models in
+OpenROAD and the models in OpenSTA, links the integration netlist against the
+kit's LEF and SS libraries with the SPEF and both mode files, and opens the
+GDS in KLayout, whose cells must match the layout netlist one for one. A
+missing file, a tool error or warning, or an empty result fails it.
+
+================= ===========================================================
+file              contents
+================= ===========================================================
+``mrg.gds``       layout with fill and tap cells, SRAM cells empty
+``mrg.lef``       abstract: signal pins on M4 and M5 at the edges, ``VDD``
+                  and ``VSS`` on the M9 straps, M1 to M9 blocked over the
+                  whole outline
+``mrg.v``         netlist for integration, without fill and tap cells
+``mrg_lvs.v``     netlist of the GDS, with every cell and the supply pins
+``mrg_ss.lib``    timing model at SS (0.63 V, 100 C)
+``mrg_ff.lib``    timing model at FF (0.77 V, 0 C)
+``mrg.spef``      extracted parasitics, used at both corners
+``func.sdc``      functional constraints, as the block was closed
+``shift.sdc``     scan shift constraints, as the block was closed
+================= ===========================================================
+
+The GDS is filled with the kit's filler cells only. The ASAP7 PDK has no
+metal fill rules, so no density fill was added. The SRAMs are the kit's
+``fakeram_256x128`` and ``fakeram_256x64``, which have no layout, so their
+cells in the GDS are empty.
+
+The kit has one RC set, so there is one extraction. Both models were timed
+with it, and the FF model is therefore not timed with fast-corner wires.
+
+Each model was written in a session of its own with only that corner's cell
+libraries, from the functional constraints without the input driving cell.
+Port times count from the ``clk`` or ``csr_clk`` pin and include the clock
+tree. The minimum and maximum clock tree paths on the clock pins give the
+insertion delay. The port budgets (see Constraints, Port budgets) count from
+the mean clock arrival at the block's registers, so they hold only when the
+chip's tree reaches the block's clock pin early by that insertion. The check
+takes the midpoint of the two clock tree paths as the mean arrival and fails
+when a port needs more than its share:
+
+- an input's setup time plus the insertion must fit in the period less the
+  outside budget,
+- an input's hold time less the insertion must not exceed the minimum input
+  delay (0),
+- an output's clock-to-output time at 4 fF less the insertion must fit in the
+  period less the outside budget.
+
+The SRAM arcs inside the models come from the kit's typical view with the
+10% derate of the constraints, so figures that rest on them are estimates.
+
+The mode constraints source the sign-off tools' ``sdc.tcl``, which places the
+port budgets at the register nearest the mean clock arrival. They are
+therefore read with the routed block (``mrg.v`` and ``mrg.spef``) and not at
+the chip level.

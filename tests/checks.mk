@@ -2,7 +2,7 @@ CHECKS_DIR ?= build/checks
 CHECK_NETLIST ?= $(BUILD_DIR)/final/$(BLOCK).v
 CHECK_SPEF ?= $(wildcard $(BUILD_DIR)/final/$(BLOCK).spef)
 
-.PHONY: checks check-scan-shift check-scan-shift-place check-four-state check-power check-gating
+.PHONY: checks check-scan-shift check-scan-shift-place check-four-state check-power check-gating check-handoff
 
 checks: check-scan-shift check-four-state check-power check-gating
 
@@ -30,3 +30,10 @@ check-power:
 check-gating:
 	@mkdir -p $(CHECKS_DIR)
 	python3 tests/gating/gating.py $(CHECK_NETLIST) 2>&1 | tee $(CHECKS_DIR)/gating.log
+
+# Reads the installed hand-off views back in the tools and holds the models' port timing to the budgets
+PYTHON_EXE ?= python3
+check-handoff:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) tests/handoff/check_handoff.py $(HANDOFF_DIR) --work $(CHECKS_DIR)/handoff --block $(BLOCK) \
+	  --threads $(THREADS) 2>&1 | tee $(CHECKS_DIR)/handoff.log

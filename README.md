@@ -87,7 +87,7 @@ SIGNOFF PASS counts as signed off.
     make route          # global and detailed routing: build/mrg/4_route.odb
     make eco            # timing repair on the routed block's extracted parasitics, then routing again: build/mrg/4_2_eco.odb
     make gds views      # final database, DEF, netlist, SPEF, GDS, LEF and Liberty at SS and FF
-    make handoff        # the hand-off views in build/mrg/handoff
+    make handoff        # the hand-off views in build/mrg/handoff, then check-handoff reads them back
     make signoff        # the whole sign-off, the own checks and the floorplan check on the routed block
     make congestion     # the global router's congestion on a placed database, as a small picture
     make ci             # the test command: what CI runs
