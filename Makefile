@@ -69,6 +69,7 @@ CTS_INPUTS = $(BUILD_DIR)/2_place.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flo
   flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/clock_balance.tcl flow/clock_report.tcl flow/reports.tcl flow/scan_restitch.tcl $(SDC)
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/3_cts.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl flow/reports.tcl \
   flow/$(BLOCK)/clock_balance.tcl flow/clock_report.tcl $(SDC)
+ROUTE_REPAIR_INPUTS = $(BUILD_DIR)/4_1_balance.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl flow/reports.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD_DIR)/4_1_global_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl \
   flow/reports.tcl flow/clock_report.tcl $(SDC)
@@ -99,8 +100,11 @@ $(BUILD_DIR)/2_place.key: $(PLACE_INPUTS) FORCE
 $(BUILD_DIR)/3_cts.key: $(CTS_INPUTS) FORCE
 	$(call write_key,$(CTS_INPUTS),SKIP_REPAIR=$(SKIP_REPAIR))
 
-$(BUILD_DIR)/4_1_global_route.key: $(GLOBAL_ROUTE_INPUTS) FORCE
-	$(call write_key,$(GLOBAL_ROUTE_INPUTS),SKIP_REPAIR=$(SKIP_REPAIR))
+$(BUILD_DIR)/4_1_balance.key: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call write_key,$(GLOBAL_ROUTE_INPUTS))
+
+$(BUILD_DIR)/4_1_global_route.key: $(ROUTE_REPAIR_INPUTS) FORCE
+	$(call write_key,$(ROUTE_REPAIR_INPUTS),SKIP_REPAIR=$(SKIP_REPAIR))
 
 $(BUILD_DIR)/4_route.key: $(ROUTE_INPUTS) FORCE
 	$(call write_key,$(ROUTE_INPUTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
@@ -135,9 +139,16 @@ $(BUILD_DIR)/3_cts.odb: $(BUILD_DIR)/3_cts.key
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/3_cts.log
 
+# The repair on the router's parasitics runs in a session of its own: in the balance's session,
+# after its incremental routes, repair_design stopped with EST-0104 (inconsistent parasitics
+# state) on run 19.
+$(BUILD_DIR)/4_1_balance.odb: $(BUILD_DIR)/4_1_balance.key
+	@mkdir -p $(LOGS)
+	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/4_1_balance.log
+
 $(BUILD_DIR)/4_1_global_route.odb: $(BUILD_DIR)/4_1_global_route.key
 	@mkdir -p $(LOGS)
-	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/4_1_global_route.log
+	ROUTE_STEP=repair $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/4_1_global_route.log
 
 $(BUILD_DIR)/4_route.odb: $(BUILD_DIR)/4_route.key
 	@mkdir -p $(LOGS)

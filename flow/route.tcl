@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/reports.tcl
 
-# Global and detailed routing run in two sessions, so that a change to detailed routing alone
-# restarts from the globally routed database. ROUTE_STEP selects one.
+# Global routing with the latency balance, the repair on the router's parasitics and detailed
+# routing run in three sessions, so that a change to a later one restarts from the database of
+# the one before. ROUTE_STEP selects one (global, repair or detail).
 set step $::env(ROUTE_STEP)
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -44,6 +45,18 @@ if {$step eq "global"} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   source $flow_dir/clock_report.tcl
+  write_db $build_dir/4_1_balance.odb
+  exit
+}
+
+if {$step eq "repair"} {
+  load_database $build_dir/4_1_balance.odb
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
 
   # REPAIR ON ROUTED PARASITICS
   # The router's wires are far longer than the placement's estimate where the lanes' logic
