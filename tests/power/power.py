@@ -9,42 +9,25 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from netlist import run, write_cell_models
 
+HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = [("full", "workload"), ("one_lane", "one_lane"), ("idle", "idle")]
 LIMITS_PCT = {"idle": 15.0, "one_lane": 45.0}
 ANNOTATED_MIN_PCT = 95.0
-THREADS = "4"
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 
-parser = argparse.ArgumentParser()
-parser.add_argument("netlist", nargs="?", default="build/mrg/final/mrg.v")
-parser.add_argument("--spef", default="")
-parser.add_argument("--sdc", default="flow/mrg/func.sdc")
-parser.add_argument("--out", default="build/checks/power")
-arguments = parser.parse_args()
 
-started = time.time()
-here = os.path.dirname(os.path.abspath(__file__))
-for path in [arguments.netlist, arguments.sdc] + ([arguments.spef] if arguments.spef else []):
-    if not os.path.isfile(path):
-        sys.exit(f"FAIL power: no file {path}")
-os.makedirs(arguments.out, exist_ok=True)
+def design():
+    with open("design.json") as source:
+        return json.load(source)
 
-with open("design.json") as source:
-    design = json.load(source)
-bench = design["bench"]
-period_ns = design["clocks"][0]["period_ns"]
 
-# GATE-LEVEL BENCH
-models = write_cell_models(os.path.join(arguments.out, "models"))
-build = os.path.join(arguments.out, "sim")
-run(["verilator", "--binary", "--timing", "--trace-vcd", "--trace-underscore", "-j", THREADS,
-     "--timescale", bench.get("timescale", "1ns/1ps"), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-     "--top-module", "power_trace", "-Mdir", build, "-o", "power_sim"]
-    + bench["files"] + [os.path.join(here, "power_trace.sv"), arguments.netlist, models,
-                        os.path.join(os.path.dirname(here), "models", "fakeram.v")],
-    os.path.join(arguments.out, "build.log"))
-simulation = os.path.join(build, "power_sim")
-print(f"netlist {arguments.netlist}")
-print(f"parasitics {arguments.spef or 'none, pin loads only'}")
+def bench_plusargs(test):
+    bench = design()["bench"]
+    plusargs = next((entry.split() for entry in bench["plusargs"] if f"+test={test}" in entry.split()), None)
+    if plusargs is None:
+        sys.exit(f"FAIL power: the bench has no run +test={test}")
+    return plusargs + [f"+period_ns={design()['clocks'][0]['period_ns']}"]
 
 
 # OpenSTA's VCD reader takes the value of a real variable whose code starts with '#' (such as
@@ -66,69 +49,148 @@ def drop_real_variables(source_path, target_path):
     os.remove(source_path)
 
 
+def read_text(path):
+    try:
+        with open(path) as source:
+            return source.read()
+    except OSError as error:
+        sys.exit(f"FAIL power: cannot read {path}: {error}")
+
+
 def figures(log):
-    with open(log) as output:
-        text = output.read()
+    text = read_text(log)
     return {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M)}, text
 
 
-power_mw = {}
-for case, test in CASES:
-    plusargs = next((entry.split() for entry in bench["plusargs"] if f"+test={test}" in entry.split()), None)
-    if plusargs is None:
-        sys.exit(f"FAIL power: the bench has no run +test={test}")
-    plusargs.append(f"+period_ns={period_ns}")
+def read_power_report(path):
+    """Each group's internal, switching, leakage and total power in watts, and the share of pins with activity"""
+    text = read_text(path)
+    groups = {}
+    for name in GROUPS:
+        lines = re.findall(rf"^{name}\s.*$", text, re.M)
+        if len(lines) != 1:
+            sys.exit(f"FAIL power: {len(lines)} rows of group {name} in {path}")
+        match = re.fullmatch(rf"{name}\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+{NUMBER}%\s*", lines[0])
+        if not match:
+            sys.exit(f"FAIL power: cannot read the line '{lines[0]}' in {path}")
+        groups[name] = [float(value) for value in match.groups()]
 
-    # The first run finds the bench's power window, the second traces that window alone
-    log = os.path.join(arguments.out, f"{case}.log")
-    run([simulation] + plusargs, log)
-    window, text = figures(log)
-    lines = text.splitlines()
-    if "BENCH PASS" not in lines or "BENCH FAIL" in text:
-        sys.exit(f"FAIL power: the bench fails on the netlist in {' '.join(plusargs)}, see {log}")
+    # The groups must add up to the total, or a row was read wrongly
+    parts = sum(groups[name][3] for name in GROUPS[:-1])
+    if abs(parts - groups["Total"][3]) > 1e-3 * max(groups["Total"][3], 1e-9):
+        sys.exit(f"FAIL power: the groups add up to {parts:.5e} W against a total of {groups['Total'][3]:.5e} W in {path}")
+
+    # Present only when the report was made with parasitics
+    drivers = re.search(r"^Found (\d+) unannotated drivers\.$", text, re.M)
+
+    annotated = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
+    if not annotated or not unannotated:
+        sys.exit(f"FAIL power: no activity annotation report in {path}")
+    pins = int(annotated.group(1)) + int(unannotated.group(1))
+    if pins == 0:
+        sys.exit(f"FAIL power: no pins annotated in {path}")
+    return groups, 100.0 * int(annotated.group(1)) / pins, int(drivers.group(1)) if drivers else None
+
+
+def read_case(out, case):
+    """A case's power window and report from the logs of a measurement in out"""
+    log = os.path.join(out, f"{case}.log")
+    window, _ = figures(log)
     if "power_from_ns" not in window or "power_to_ns" not in window:
-        sys.exit(f"FAIL power: {' '.join(plusargs)} prints no power window")
-
-    trace = os.path.join(arguments.out, f"{case}.vcd")
-    full_trace = os.path.join(arguments.out, f"{case}_all.vcd")
-    run([simulation] + plusargs + [f"+trace_file={full_trace}", f"+trace_from_ns={window['power_from_ns']}",
-                                   f"+trace_to_ns={window['power_to_ns']}"],
-        os.path.join(arguments.out, f"{case}_trace.log"))
-    drop_real_variables(full_trace, trace)
-
-    # STANDARD CELL POWER
-    report = os.path.join(arguments.out, f"{case}_power.log")
-    environment = dict(os.environ, NETLIST=arguments.netlist, SDC=arguments.sdc, SPEF=arguments.spef, VCD=trace)
-    run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(here, "power.tcl")], report, environment)
-    with open(report) as output:
-        text = output.read()
-    groups = {name: [float(value) for value in values.split()]
-              for name, values in re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+\s+\S+\s+\S+\s+\S+)",
-                                             text, re.M)}
-    annotated = re.search(r"^vcd\s+(\d+)", text, re.M)
-    unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
-    if len(groups) != 6 or not annotated or not unannotated:
-        sys.exit(f"FAIL power: no power or annotation report in {report}")
-    annotated_pct = 100.0 * int(annotated.group(1)) / (int(annotated.group(1)) + int(unannotated.group(1)))
-
+        sys.exit(f"FAIL power: no power window in {log}")
+    groups, annotated_pct, unannotated_drivers = read_power_report(os.path.join(out, f"{case}_power.log"))
     cells = [1000.0 * (groups["Total"][column] - groups["Macro"][column] - groups["Pad"][column]) for column in range(4)]
-    power_mw[case] = cells[3]
-    print(f"{case:9s} {' '.join(plusargs)}")
-    print(f"          window {window['power_from_ns']:.1f} to {window['power_to_ns']:.1f} ns, "
-          f"{annotated_pct:.1f}% of pins annotated")
-    print(f"          standard cells {cells[3]:.3f} mW (internal {cells[0]:.3f}, switching {cells[1]:.3f}, "
-          f"leakage {cells[2]:.4f}), SRAMs left out {1000.0 * groups['Macro'][3]:.3f} mW")
-    if annotated_pct < ANNOTATED_MIN_PCT:
-        sys.exit(f"FAIL power: {case} annotates {annotated_pct:.1f}% of pins, under {ANNOTATED_MIN_PCT:.0f}%")
+    return {"from_ns": window["power_from_ns"], "to_ns": window["power_to_ns"], "groups": groups,
+            "annotated_pct": annotated_pct, "unannotated_drivers": unannotated_drivers, "cells_mw": cells}
 
-# RATIOS
-failed = []
-for case, limit in LIMITS_PCT.items():
-    ratio = 100.0 * power_mw[case] / power_mw["full"]
-    print(f"{case} / full load: {ratio:.1f}% (at most {limit:.0f}%)")
-    if ratio > limit:
-        failed.append(case)
-print(f"run time {time.time() - started:.0f} s")
-if failed:
-    sys.exit("FAIL power: " + ", ".join(failed))
-print("PASS power")
+
+def measure(netlist, spef, sdc, out, jobs):
+    """Runs the bench's power cases on the netlist, and OpenSTA's power report on each trace"""
+    for path in [netlist, sdc] + ([spef] if spef else []):
+        if not os.path.isfile(path):
+            sys.exit(f"FAIL power: no file {path}")
+    os.makedirs(out, exist_ok=True)
+
+    # GATE-LEVEL BENCH
+    bench = design()["bench"]
+    models = write_cell_models(os.path.join(out, "models"))
+    build = os.path.join(out, "sim")
+    run(["verilator", "--binary", "--timing", "--trace-vcd", "--trace-underscore", "-j", str(jobs),
+         "--timescale", bench.get("timescale", "1ns/1ps"), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "--top-module", "power_trace", "-Mdir", build, "-o", "power_sim"]
+        + bench["files"] + [os.path.join(HERE, "power_trace.sv"), netlist, models,
+                            os.path.join(os.path.dirname(HERE), "models", "fakeram.v")],
+        os.path.join(out, "build.log"))
+    simulation = os.path.join(build, "power_sim")
+    print(f"netlist {netlist}")
+    print(f"parasitics {spef or 'none, pin loads only'}")
+
+    results = {}
+    for case, test in CASES:
+        plusargs = bench_plusargs(test)
+
+        # The first run finds the bench's power window, the second traces that window alone
+        log = os.path.join(out, f"{case}.log")
+        run([simulation] + plusargs, log)
+        window, text = figures(log)
+        if "BENCH PASS" not in text.splitlines() or "BENCH FAIL" in text:
+            sys.exit(f"FAIL power: the bench fails on the netlist in {' '.join(plusargs)}, see {log}")
+        if "power_from_ns" not in window or "power_to_ns" not in window:
+            sys.exit(f"FAIL power: {' '.join(plusargs)} prints no power window")
+
+        trace = os.path.join(out, f"{case}.vcd")
+        full_trace = os.path.join(out, f"{case}_all.vcd")
+        run([simulation] + plusargs + [f"+trace_file={full_trace}", f"+trace_from_ns={window['power_from_ns']}",
+                                       f"+trace_to_ns={window['power_to_ns']}"],
+            os.path.join(out, f"{case}_trace.log"))
+        drop_real_variables(full_trace, trace)
+
+        # STANDARD CELL POWER
+        environment = dict(os.environ, NETLIST=netlist, SDC=sdc, SPEF=spef, VCD=trace)
+        run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "power.tcl")],
+            os.path.join(out, f"{case}_power.log"), environment)
+        results[case] = read_case(out, case)
+        result = results[case]
+        cells = result["cells_mw"]
+        print(f"{case:9s} {' '.join(plusargs)}")
+        print(f"          window {result['from_ns']:.1f} to {result['to_ns']:.1f} ns, "
+              f"{result['annotated_pct']:.1f}% of pins annotated")
+        print(f"          standard cells {cells[3]:.3f} mW (internal {cells[0]:.3f}, switching {cells[1]:.3f}, "
+              f"leakage {cells[2]:.4f}), SRAMs left out {1000.0 * result['groups']['Macro'][3]:.3f} mW")
+        if result["annotated_pct"] < ANNOTATED_MIN_PCT:
+            sys.exit(f"FAIL power: {case} annotates {result['annotated_pct']:.1f}% of pins, under {ANNOTATED_MIN_PCT:.0f}%")
+    return results
+
+
+def share_pct(results, case):
+    return 100.0 * results[case]["cells_mw"][3] / results["full"]["cells_mw"][3]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", nargs="?", default="build/mrg/final/mrg.v")
+    parser.add_argument("--spef", default="")
+    parser.add_argument("--sdc", default="flow/mrg/func.sdc")
+    parser.add_argument("--out", default="build/checks/power")
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+
+    started = time.time()
+    results = measure(arguments.netlist, arguments.spef, arguments.sdc, arguments.out, arguments.jobs)
+
+    # RATIOS
+    failed = []
+    for case, limit in LIMITS_PCT.items():
+        ratio = share_pct(results, case)
+        print(f"{case} / full load: {ratio:.1f}% (at most {limit:.0f}%)")
+        if ratio > limit:
+            failed.append(case)
+    print(f"run time {time.time() - started:.0f} s")
+    if failed:
+        sys.exit("FAIL power: " + ", ".join(failed))
+    print("PASS power")
+
+
+if __name__ == "__main__":
+    main()
