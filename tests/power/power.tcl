@@ -14,9 +14,14 @@ foreach master {fakeram_256x128 fakeram_256x64} {
 # DESIGN
 read_verilog $::env(NETLIST)
 link_design mrg
+
+# A netlist with parasitics has its clock tree, whose slews set the power of every clock pin, so its
+# clocks are propagated as in the flow after the tree stage.
+set clock_tree_built [expr {$::env(SPEF) ne ""}]
 read_sdc $::env(SDC)
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+  report_parasitic_annotation
 }
 
 # ACTIVITY
