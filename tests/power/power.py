@@ -5,6 +5,7 @@ import os
 import re
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from netlist import run, write_cell_models
@@ -81,7 +82,7 @@ def read_power_report(path):
         sys.exit(f"FAIL power: the groups add up to {parts:.5e} W against a total of {groups['Total'][3]:.5e} W in {path}")
 
     # Present only when the report was made with parasitics
-    drivers = re.search(r"^Found (\d+) unannotated drivers\.$", text, re.M)
+    drivers = re.search(r"^drivers without parasitics (\d+), with loads (\d+)$", text, re.M)
 
     annotated = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
@@ -90,7 +91,7 @@ def read_power_report(path):
     pins = int(annotated.group(1)) + int(unannotated.group(1))
     if pins == 0:
         sys.exit(f"FAIL power: no pins annotated in {path}")
-    return groups, 100.0 * int(annotated.group(1)) / pins, int(drivers.group(1)) if drivers else None
+    return groups, 100.0 * int(annotated.group(1)) / pins, [int(drivers.group(1)), int(drivers.group(2))] if drivers else None
 
 
 def read_case(out, case):
@@ -105,8 +106,34 @@ def read_case(out, case):
             "annotated_pct": annotated_pct, "unannotated_drivers": unannotated_drivers, "cells_mw": cells}
 
 
-def measure(netlist, spef, sdc, out, jobs):
-    """Runs the bench's power cases on the netlist, and OpenSTA's power report on each trace"""
+def measure_case(simulation, netlist, spef, sdc, out, case, test):
+    plusargs = bench_plusargs(test)
+
+    # The first run finds the bench's power window, the second traces that window alone
+    log = os.path.join(out, f"{case}.log")
+    run([simulation] + plusargs, log)
+    window, text = figures(log)
+    if "BENCH PASS" not in text.splitlines() or "BENCH FAIL" in text:
+        sys.exit(f"FAIL power: the bench fails on the netlist in {' '.join(plusargs)}, see {log}")
+    if "power_from_ns" not in window or "power_to_ns" not in window:
+        sys.exit(f"FAIL power: {' '.join(plusargs)} prints no power window")
+
+    trace = os.path.join(out, f"{case}.vcd")
+    full_trace = os.path.join(out, f"{case}_all.vcd")
+    run([simulation] + plusargs + [f"+trace_file={full_trace}", f"+trace_from_ns={window['power_from_ns']}",
+                                   f"+trace_to_ns={window['power_to_ns']}"],
+        os.path.join(out, f"{case}_trace.log"))
+    drop_real_variables(full_trace, trace)
+
+    # STANDARD CELL POWER
+    environment = dict(os.environ, NETLIST=netlist, SDC=sdc, SPEF=spef, VCD=trace)
+    run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "power.tcl")],
+        os.path.join(out, f"{case}_power.log"), environment)
+    return read_case(out, case)
+
+
+def measure(netlist, spef, sdc, out, jobs, at_once=1):
+    """Runs the bench's power cases on the netlist, at_once of them side by side, and OpenSTA's power report on each trace"""
     for path in [netlist, sdc] + ([spef] if spef else []):
         if not os.path.isfile(path):
             sys.exit(f"FAIL power: no file {path}")
@@ -126,34 +153,14 @@ def measure(netlist, spef, sdc, out, jobs):
     print(f"netlist {netlist}")
     print(f"parasitics {spef or 'none, pin loads only'}")
 
-    results = {}
+    with ThreadPoolExecutor(max_workers=at_once) as pool:
+        runs = {case: pool.submit(measure_case, simulation, netlist, spef, sdc, out, case, test) for case, test in CASES}
+        results = {case: runs[case].result() for case, _ in CASES}
+
     for case, test in CASES:
-        plusargs = bench_plusargs(test)
-
-        # The first run finds the bench's power window, the second traces that window alone
-        log = os.path.join(out, f"{case}.log")
-        run([simulation] + plusargs, log)
-        window, text = figures(log)
-        if "BENCH PASS" not in text.splitlines() or "BENCH FAIL" in text:
-            sys.exit(f"FAIL power: the bench fails on the netlist in {' '.join(plusargs)}, see {log}")
-        if "power_from_ns" not in window or "power_to_ns" not in window:
-            sys.exit(f"FAIL power: {' '.join(plusargs)} prints no power window")
-
-        trace = os.path.join(out, f"{case}.vcd")
-        full_trace = os.path.join(out, f"{case}_all.vcd")
-        run([simulation] + plusargs + [f"+trace_file={full_trace}", f"+trace_from_ns={window['power_from_ns']}",
-                                       f"+trace_to_ns={window['power_to_ns']}"],
-            os.path.join(out, f"{case}_trace.log"))
-        drop_real_variables(full_trace, trace)
-
-        # STANDARD CELL POWER
-        environment = dict(os.environ, NETLIST=netlist, SDC=sdc, SPEF=spef, VCD=trace)
-        run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "power.tcl")],
-            os.path.join(out, f"{case}_power.log"), environment)
-        results[case] = read_case(out, case)
         result = results[case]
         cells = result["cells_mw"]
-        print(f"{case:9s} {' '.join(plusargs)}")
+        print(f"{case:9s} {' '.join(bench_plusargs(test))}")
         print(f"          window {result['from_ns']:.1f} to {result['to_ns']:.1f} ns, "
               f"{result['annotated_pct']:.1f}% of pins annotated")
         print(f"          standard cells {cells[3]:.3f} mW (internal {cells[0]:.3f}, switching {cells[1]:.3f}, "

@@ -21,7 +21,32 @@ set clock_tree_built [expr {$::env(SPEF) ne ""}]
 read_sdc $::env(SDC)
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
-  report_parasitic_annotation
+
+  # PARASITIC ANNOTATION
+  # Drivers that reach no load (the tree's dummy loads, unread SRAM outputs, unused inputs) have no
+  # parasitics and draw no switching power, so only drivers with loads are counted as missing.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set unannotated 0
+  set loaded 0
+  foreach line [split $report "\n"] {
+    if {![string match " *" $line]} {
+      continue
+    }
+    set name [string trim $line]
+    incr unannotated
+    if {[string first / $name] >= 0} {
+      set net [[get_pins $name] net]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {$net ne "NULL" && $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr loaded
+      puts "without parasitics: $name"
+    }
+  }
+  puts "drivers without parasitics $unannotated, with loads $loaded"
 }
 
 # ACTIVITY
