@@ -2,7 +2,7 @@ CHECKS_DIR ?= build/checks
 CHECK_NETLIST ?= $(BUILD_DIR)/final/$(BLOCK).v
 CHECK_SPEF ?= $(wildcard $(BUILD_DIR)/final/$(BLOCK).spef)
 
-.PHONY: checks check-scan-shift check-scan-shift-place check-four-state check-power check-gating
+.PHONY: checks check-scan-shift check-scan-shift-place check-four-state check-power check-gating power-table
 
 checks: check-scan-shift check-four-state check-power check-gating
 
@@ -30,3 +30,16 @@ check-power:
 check-gating:
 	@mkdir -p $(CHECKS_DIR)
 	python3 tests/gating/gating.py $(CHECK_NETLIST) 2>&1 | tee $(CHECKS_DIR)/gating.log
+
+# POWER TABLE
+# Written into doc/ from the final netlist and its parasitics, or from others named on the command
+# line: make power-table CHECK_NETLIST=... POWER_SPEF=... POWER_NOTE="where the netlist comes from"
+POWER_SPEF ?= $(BUILD_DIR)/final/$(BLOCK).spef
+POWER_JOBS ?= 3
+POWER_NOTE ?=
+
+power-table:
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/power/table.py $(CHECK_NETLIST) --spef $(POWER_SPEF) --sdc $(SDC) --jobs $(POWER_JOBS) \
+	  --note "$(POWER_NOTE)" --out $(CHECKS_DIR)/power_table --table doc/power_table.rst 2>&1 \
+	  | tee $(CHECKS_DIR)/power_table.log
