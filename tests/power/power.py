@@ -101,6 +101,8 @@ def read_case(out, case):
     if "power_from_ns" not in window or "power_to_ns" not in window:
         sys.exit(f"FAIL power: no power window in {log}")
     groups, annotated_pct, unannotated_drivers = read_power_report(os.path.join(out, f"{case}_power.log"))
+    if unannotated_drivers and unannotated_drivers[1] > 0:
+        sys.exit(f"FAIL power: {unannotated_drivers[1]} drivers with loads have no parasitics in {case}")
     cells = [1000.0 * (groups["Total"][column] - groups["Macro"][column] - groups["Pad"][column]) for column in range(4)]
     return {"from_ns": window["power_from_ns"], "to_ns": window["power_to_ns"], "groups": groups,
             "annotated_pct": annotated_pct, "unannotated_drivers": unannotated_drivers, "cells_mw": cells}
