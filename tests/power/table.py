@@ -96,7 +96,8 @@ if inputs["spef"]:
                   f"and the {results['full']['unannotated_drivers'][0]:,} drivers without parasitics drive nothing.")
 paragraphs = [
     f"These figures are OpenSTA's ``report_power`` at TT (0.7 V, 25 C) on ``{inputs['netlist']}`` with {parasitics} "
-    "Each load case is a testbench run on that netlist, traced over the run's own power window. In ``test=workload`` "
+    "Each load case is a testbench run on that netlist, traced over the run's own power window. The simulation has "
+    "no cell delays, so glitches are not counted. In ``test=workload`` "
     "every lane is busy with shapes back to back, in ``test=one_lane`` lane 0 alone is enabled and takes shapes back "
     "to back, and in ``test=idle`` the clock runs with no shapes.",
     "Clock, sequential and combinational are the report's groups, and their sum is the standard-cell power. The SRAM "
