@@ -1,0 +1,112 @@
+Run 19: balance and repair on the router's parasitics
+====================================================
+
+Run 17 met setup at the tree stage (-33.9 ps) and read -230.8 ps at global
+route. Two causes show in its globally routed database, read with probes
+outside the flow (3 threads):
+
+- The tree stage balances the groups of the tree (each clock gate and each
+  leaf of the free clock, with the registers below) on placement
+  parasitics. At global route the groups' mean arrivals spread from 491.8 to
+  616.1 ps again, with the free clock's registers earliest, because the
+  gated branches carry the longer wires. The worst path
+  (``builder.candidate[81]`` to ``history_open[3]`` of lane 0) was launched
+  at 549.2 ps and captured at 398.1 ps.
+- The router's wires on the lanes' logic are far longer than the placement
+  estimate. Lane 0's list builder partly sits in the channels between the
+  motion banks, where the SRAM pins crowd the tracks:
+
+  =========== ============ ========================== ==========================
+  net         pins         placement wire cap (fF)    routed wire (fF, um)
+  =========== ============ ========================== ==========================
+  net10640    12           14.1                       36.1, 272.5 um
+  net10642    4            8.0                        13.5, 83.8 um
+  net9237     2 (57 um)    9.9                        14.5, 83.2 um
+  net7711     3 (30 um)    5.3                        12.5, 73.5 um
+  =========== ============ ========================== ==========================
+
+  The tree stage's repair therefore sizes those paths for wires that the
+  router does not draw. Giving the worst 10% of nets priority in the router
+  (``-critical_nets_percentage 10``) made it worse (-241.1 ps against -208.6
+  ps, TNS -29.3 against -27.9 ns) and was not taken.
+
+Fix
+---
+
+- The balance now pads a whole branch once, at the highest clock pin where
+  every group and loose register below needs the delay (at the tree stage of
+  this run: 190 buffers, where the leaf-by-leaf version took 529 on run 17).
+- The global route stage runs the balance again on the router's parasitics,
+  with an incremental route after each round, and writes
+  ``4_1_balance.odb``.
+- A new session repairs slew and capacitance (20% slew margin), setup, hold
+  (12 ps margin) and setup again on the router's parasitics, so that the
+  detailed route draws the final netlist and no ECO stage follows. The hold
+  margin is run 16's change between the router's hold and the extracted one
+  (10.7 ps), rounded up.
+
+The probes on run 17's globally routed database gave:
+
+========================================= ============ ============ ===========
+step                                      WNS (ps)     TNS (ns)     hold (ps)
+========================================= ============ ============ ===========
+global route (run 17)                     -230.8       -34.1        -61.4
+balance at global route, 151 buffers      -199.9       -64.2        -58.1
+setup repair, 430 s                       -31.1        -0.11        -58.1
+hold repair at 15 ps, 1,646 s, +2.3% area -86.9        -18.0        -23.1
+========================================= ============ ============ ===========
+
+The hold cells' own wires undid part of the setup repair: the worst path then
+ran from ``mw_valid`` through a hold cell on the input's trunk into the
+motion bank gate's enable. Hence the second setup repair after the hold
+repair, and the lower margin.
+
+Run 19
+------
+
+Run 19 builds the current RTL from synthesis with this flow on 12 threads
+(``make BUILD_DIR=build/r19 THREADS=12 ECO=0 gds views``). Its first global
+route stage stopped with EST-0104 (inconsistent parasitics state) in
+``repair_design``, in the session that had run the balance's incremental
+routes, after the balance had finished. The balance and the repair now run in
+two sessions.
+
+Stage by stage (SS, functional mode; placement parasitics up to the tree
+stage, the router's after it; stage times on 12 threads beside other jobs):
+
+=============================== ============ ============ =========== ========== ========
+stage                           WNS (ps)     TNS (ns)     hold (ps)   area (um2) minutes
+=============================== ============ ============ =========== ========== ========
+synthesis                       n/a          n/a          n/a         n/a        6
+placement                       -78.1        -1.59        not run     29,661     30
+tree stage                      -38.9        -1.10        -5.0        31,177     14
+global route, before balance    -279.8       -59.8        -105.3      31,177     4
+balance, 161 buffers            -186.3       -46.2        -55.5       31,2xx     8
+repair on the router's figures  -56.4        -1.62        -52.6       31,888     48
+=============================== ============ ============ =========== ========== ========
+
+The tree stage's balance took the groups from 390.7-532.1 ps to 506.4-540.6
+ps (190 buffers; late skew 124.8 ps after the tree stage's repair). At
+global route they lay at 514.8-668.6 ps again, and 161 buffers in four rounds
+brought them to 641.9-672.3 ps (late skew 111.4 ps, 16 port registers beyond
+30 ps of the mean, the worst 52.9 ps). The router's overflow is 0; M7 carries
+3.4% of its capacity and M5 and M6 under 20%, while M2 to M4 carry 42 to 53%.
+
+The repair's setup pass took 1,663 failing endpoints to 10 (-156.4 to -42.2
+ps, 9 min), the hold pass at 12 ps worked through 5,652 endpoints (+1.8% of
+area, 32 min), and the second setup pass started again from 323 endpoints
+at -38.7 ps. What remains at global route::
+
+    source.bank_gate.kit_gate/ENA                -56.4 ps  (from src_valid)
+    motion.bank_gate.kit_gate/ENA                -32.6 ps  (from mw_valid)
+    g_lane[2].lane_unit.builder.address[82]/D    -24.6 ps
+    hold: g_lane[1].lane_unit.builder.candidate[9]/SI   -52.7 ps
+    hold: g_lane[2].lane_unit.response_samples[140]/D   -33.9 ps (from ref_rsp_data)
+
+The two gate enables start at input ports. Their gates' clock pins arrive
+ahead of the registers by the depth of the gated branch, so the 473 ps that
+the constraints leave inside the block shrink by that much. The ECO stage's
+useful skew at clock gates (flow/mrg/eco.tcl) moves such a gate later within
+its branch's hold, but it runs only in the ECO stage, which this build
+leaves out.
+
