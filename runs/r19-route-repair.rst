@@ -81,7 +81,7 @@ synthesis                       n/a          n/a          n/a         n/a       
 placement                       -78.1        -1.59        not run     29,661     30
 tree stage                      -38.9        -1.10        -5.0        31,177     14
 global route, before balance    -279.8       -59.8        -105.3      31,177     4
-balance, 161 buffers            -186.3       -46.2        -55.5       31,2xx     8
+balance, 161 buffers            -186.3       -46.2        -55.5       n/a        8
 repair on the router's figures  -56.4        -1.62        -52.6       31,888     48
 =============================== ============ ============ =========== ========== ========
 
