@@ -10,10 +10,11 @@ SKIP_REPAIR ?= 0
 # stage (ECO = 0).
 ROUTE_ITERATIONS ?=
 ECO_ROUTE_ITERATIONS ?=
-# ECO = 0 finishes the routed block as the router left it, without the ECO stage: on run 14 the
-# ECO stage's route, which then kept the untouched wires, did not converge
-# (runs/r14-hold-before-route.rst).
-ECO ?= 1
+# The routed block is finished as the router left it, since setup and hold are repaired on the
+# global router's parasitics before detailed routing (run 19). ECO = 1 puts the ECO stage in
+# between, whose route draws every signal wire again (3 h 47 min on run 15): with the untouched
+# wires kept, its route did not converge on run 14 (runs/r14-hold-before-route.rst).
+ECO ?= 0
 FINISH_FROM := $(if $(filter 0,$(ECO)),4_route,4_2_eco)
 
 export BLOCK THREADS BUILD_DIR NETLIST SDC IMAGE SKIP_REPAIR ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS FINISH_FROM
