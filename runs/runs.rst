@@ -17,6 +17,9 @@ Run 16 is the RTL of commit 55a2734 again, on the facing-pair floorplan, the
 path and source select pipelined (commit a3978fe) on the same floorplan,
 built to global route on 3 threads; run 18 adds clock gates opened on
 registered terms (commit 6f48148, backed out after it), built on 3 threads.
+Run 19 is the RTL of run 17 built from synthesis on 12 threads with the
+latency balance run again at global route and setup and hold repaired there
+(commit e7ec91d), finished without the ECO stage.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -62,4 +65,7 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 18  place     3      -84.2      -14.2      not run   16         n/a    30,509       Run 18
 18  tree      3      -12.2      -0.1       -0.4      n/a        n/a    32,005       Run 18
 18  global    3      -358.3     -508.8     -41.2     0          n/a    32,047       Run 18
+19  place     3      -78.1      -1.6       not run   16 (M6)    n/a    29,661       Run 19
+19  tree      3      -38.9      -1.1       -5.0      n/a        n/a    31,177       Run 19
+19  global    3      -56.4      -1.6       -52.6     0          n/a    31,888       Run 19
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================
