@@ -110,3 +110,48 @@ useful skew at clock gates (flow/mrg/eco.tcl) moves such a gate later within
 its branch's hold, but it runs only in the ECO stage, which this build
 leaves out.
 
+Detailed route and extraction
+-----------------------------
+
+The detailed route drew the repaired netlist clean in 1 h 23 min on 12
+threads (peak 37.8 GB), in passes of 52,457, 8,476, 5,814, 229, 20, 16, 15,
+15 and 0 violations (run 16: 39,037, 4,820, 3,138, 88, 4, 2, 2, 0 in 83 min).
+The first pass, 26 minutes, left more than run 16's, on a block with 5,300
+more hold cells, and misses the target of about 5,000.
+
+The finishing stage's extracted report (SS, functional mode)::
+
+    worst slack max -70.5
+    worst slack min -38.9
+    tns max -2276.4
+    g_lane[2].lane_unit.builder.gen_entry[7].entry_gate.kit_gate/ENA  -70.51
+    g_lane[2].lane_unit.builder.candidate_gate.kit_gate/ENA           -66.37
+    g_lane[1].lane_unit.builder.candidate[9]_reg/SI (hold)            -38.85
+    g_lane[2].lane_unit.response_samples[140]_reg/D (hold)            -33.34
+    Clock clk: 26599 flops, late insertion 539.7 to 658.6 ps (mean 610.1), late skew 118.8 ps
+    Clock clk: 1344 port flops, worst -50.8 ps from the mean, 130 beyond 30 ps
+
+Against run 16 (same floorplan and grid, frozen RTL, no repair at global
+route, no ECO stage) and the global route estimate of this run:
+
+======================== ============== ============== ==============
+figure                   run 16 final   run 19 global  run 19 final
+======================== ============== ============== ==============
+setup WNS (ps)           -208.4         -56.4          -70.5
+setup TNS (ns)           -140.5         -1.62          -2.28
+hold (ps)                -60.2          -52.6          -38.9
+late skew (ps)           212.7          111.4          118.8
+hold cells (um2, %)      745 (3.4%)     1,291 (5.7%)   1,291 (5.7%)
+area (um2)               31,040         31,888         31,888
+======================== ============== ============== ==============
+
+The hold cells are given as a share of standard-cell area (the earlier
+records' 2.4% for run 16 was a share of the whole design area with the
+SRAMs). The extracted setup is 14 ps worse than the router's estimate, on
+other endpoints: lane 2's list entry gate enables, which met at global
+route. The setup repair at global route brought the misses from 2,907
+endpoints (run 16) down to the gate enables, and the hold repair there cost
+5,337 hold cells, with the worst hold left on scan inputs that the second
+setup repair reopened and on the response sample inputs, where the port's
+setup and hold windows leave no room.
+
