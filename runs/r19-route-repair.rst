@@ -155,3 +155,39 @@ endpoints (run 16) down to the gate enables, and the hold repair there cost
 setup repair reopened and on the response sample inputs, where the port's
 setup and hold windows leave no room.
 
+Sign-off
+--------
+
+Sign-off's checks ran on run 19's files in groups, each a ``signoff run
+--only`` with its own ``--out``, six side by side (times are each group's,
+on a loaded machine):
+
+- slack and electrical (26 minutes)::
+
+    setup/func/SS  -70.5 ps, 207 of 54,386 endpoints, 2.25 ns in all,
+                   reset_tree[2] to lane 2's gen_entry[7] gate enable
+    hold/func/SS   -38.9 ps, 8 endpoints (a list builder register into a
+                   scan input of lane 1)
+    hold/func/TT   -29.7 ps, 23 endpoints
+    hold/func/FF   -33.8 ps, 121 endpoints, 0.67 ns, ref_rsp_data[476] to
+                   lane 2's response_samples[140]
+    shift mode     the same hold figures; setup met
+    slew           29 pins over at FF in both modes, worst 0.342 ns against
+                   0.32; met at SS and TT; no pin over its capacitance limit
+
+- routing (12 minutes), drc (8), lvs (4): pass.
+- power (7 minutes, 55.24 mW at TT on ``test=workload``, 35.27 mW of it the
+  SRAMs' abstract estimate) and ir (11 minutes, 1.91%, 13.4 mV): pass.
+- placement, grid, macros, parasitics, corners (28 minutes): pass; antenna
+  not applicable. The placement check gives ``die_area_um2=55434``, over the
+  goal of 54,814: the floorplan stage sizes the die from the netlist at 53%
+  utilisation, and the RTL after the freeze is larger, so the outline was not
+  held at 286.74 x 191.16 um. The floorplan check fails on utilisation alone
+  (58.30% against 53% + 4).
+- size: pass (136,560 cells).
+
+Against run 16 at sign-off, setup went from -208.4 ps on 2,907 endpoints
+(140.4 ns) to -70.5 ps on 207 (2.25 ns), hold at FF from -52.2 ps on 846
+endpoints to -33.8 ps on 121, and slew from 288 pins at SS (worst 0.515 ns)
+to 29 at FF (0.342 ns).
+
