@@ -68,4 +68,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 19  place     3      -78.1      -1.6       not run   16 (M6)    n/a    29,661       Run 19
 19  tree      3      -38.9      -1.1       -5.0      n/a        n/a    31,177       Run 19
 19  global    3      -56.4      -1.6       -52.6     0          n/a    31,888       Run 19
+19  detail    3      -70.5      -2.3       -38.9     0          0      31,888       Run 19
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================
