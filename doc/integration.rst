@@ -65,8 +65,8 @@ registers, that is at the block's clock pin plus the insertion delay below.
 ============= ====================================== ======== =============================
 clock         late insertion at SS                   mean     run
 ============= ====================================== ======== =============================
-``clk``       415.9 to 628.5 ps                      514.5 ps run 16, routed and extracted
-``csr_clk``   140.8 to 163.3 ps                      147.0 ps run 15, routed and extracted
+``clk``       539.7 to 658.6 ps                      610.1 ps run 19, routed and extracted
+``csr_clk``   143.8 to 156.8 ps                      149.4 ps run 19, routed and extracted
 ============= ====================================== ======== =============================
 
 Port budgets
@@ -82,16 +82,16 @@ outside and 6 ns inside.
 ===================================== =========== ======== ======== ===============================================
 interface                             clock       outside  inside   measured at the port registers
 ===================================== =========== ======== ======== ===============================================
-reference responses and credits in    ``clk``     613 ps   330 ps   setup -11.8 ps at SS on 45 endpoints, hold
-                                                                    -36.3 ps at SS and -29.0 ps at TT, all into the
-                                                                    lanes' response samples (run 15)
+reference responses and credits in    ``clk``     613 ps   330 ps   setup met, hold -33.8 ps at FF into lane 2's
+                                                                    response samples (run 19, sign-off); run 15:
+                                                                    setup -11.8 ps at SS on 45 endpoints
 reference requests out                ``clk``     613 ps   330 ps   not yet measured
 shapes, results, ``rst_n``            ``clk``     420 ps   523 ps   ``rst_n`` to the first reset flop, hold -41.3 ps
                                                                     at SS (run 13). Setup not yet measured.
-loads, decided motion                 ``clk``     470 ps   473 ps   ``src_valid`` into the source banks' gate
-                                                                    enable, setup -131.4 ps at SS with placement
-                                                                    parasitics (run 16, tree stage). Routed slack
-                                                                    not yet measured
+loads, decided motion                 ``clk``     470 ps   473 ps   ``src_valid`` and ``mw_valid`` into the source
+                                                                    and motion bank gates' enables, setup -56.4 and
+                                                                    -32.6 ps at SS with the global router's
+                                                                    parasitics (run 19)
 ``scan_en``, chains 0 to 14           ``clk``     377.2 ps 565.8 ps ``scan_in[0]`` to its first flop, hold -15.0 ps
                                                                     at SS, -32.8 ps at TT, -46.1 ps at FF (run 14)
 register port                         ``csr_clk`` 1600 ps  2400 ps  not yet measured
@@ -102,9 +102,9 @@ The budgets hold only while every port register is clocked close to the
 mean arrival. Sign-off's bar is 5% of the period, 47.15 ps for ``clk``, at
 every corner, and the flow aims at 30 ps.
 
-- On run 16, routed and extracted without the ECO stage, the flow's clock
-  report put the worst of 1,344 ``clk`` port registers 52.0 ps from the mean
-  and 121 of them beyond 30 ps.
+- On run 19, routed and extracted, the flow's clock report put the worst of
+  1,344 ``clk`` port registers 50.8 ps from the mean and 130 of them beyond
+  30 ps (run 16: 52.0 ps and 121).
 - Sign-off's clock check last ran on run 14. It found 44 of 1,371 ``clk``
   port registers over the bar at SS, 5 at TT and 3 at FF, the worst the
   collocated loader's ready flop at 150.7 ps from the mean.
@@ -238,7 +238,7 @@ to the M9 straps comes on top and must be budgeted at the chip level.
 item                             figure                               source
 ================================ ==================================== ===============================
 budget inside the block          3% of the supply on each rail        specification
-measured, worst rail             2.10% (14.68 mV)                     run 16, sign-off's drop check
+measured, worst rail             1.91% (13.39 mV)                     run 19, sign-off's drop check
 SRAM power in the analysis       3 mW per 256x128, 2 mW per 256x64    specification
 ================================ ==================================== ===============================
 
