@@ -64,7 +64,11 @@ Closed on run 19:
 
 - Routing: global route without overflow, a clean detailed route in one
   pass of the router (1 h 23 min), and sign-off's routing, DRC and LVS checks.
-- Static drop (1.91%), power, placement, grid and cell count at sign-off.
+- Static drop (1.91%), power, placement, grid, macros, parasitics, corners,
+  cell count, and the logic checks (structure, equivalence, crossings, the
+  RTL match and the bench on both netlists) at sign-off.
+- Power by load case within its limits (idle 11.3%, one lane busy 41.5%),
+  99.36% of flops gated and 6.30% SLVT cells, in `doc/power_table.rst`.
 - The hand-off views: `make handoff` builds and reads back the GDS, LEF,
   both netlists, Liberty at SS and FF, SPEF and both modes' SDC, and holds
   the models' port timing to the budgets.
