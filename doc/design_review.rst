@@ -131,8 +131,12 @@ The first measurement of the new run, on the netlist before the lane's cost
 path change, read idle at 20.9%. OpenSTA took the value line of one of the
 bench's real variables (``r0 #5``) for a time stamp and gave constant nets
 duties up to 2.95. The power check now drops real variables from the trace,
-and the figures above come from it. The new run has not yet been measured on a
-routed netlist.
+and the figures above come from it.
+
+On run 19's routed block, with its parasitics and propagated clocks at TT
+(the power table, ``make power-table``), one lane busy reads 14.83 mW of
+35.74 mW at full load (41.5%, within 45%) and idle 4.05 mW (11.3%, within
+15%). The clock tree carries most of the idle figure.
 
 Clock gate review
 -----------------
