@@ -201,3 +201,9 @@ Against run 16 at sign-off, setup went from -208.4 ps on 2,907 endpoints
 endpoints to -33.8 ps on 121, and slew from 288 pins at SS (worst 0.515 ns)
 to 29 at FF (0.342 ns).
 
+The project's own checks on run 19's final netlist pass: the scan shift
+check (16 chains, 26,663 of 26,663 flops), the four-state reset run, the
+gating and Vt check, the hand-off check (6 of 6 steps; worst port margins
+94.1 ps in SS setup and 22.6 ps in FF hold, both on ``ref_rsp_data``) and the
+power table (idle 11.3%, one lane busy 41.5%). The floorplan check fails on
+utilisation alone (58.30%).

@@ -55,6 +55,7 @@ Run 19 unless named otherwise; "sign-off" is the figure of `signoff run
 | one lane busy | at most 45% of full load | 41.5% with lane 0 alone enabled and fed back to back | power table |
 | flops behind clock gates | at least 90% | 99.36% (26,492 of 26,663) | power table |
 | SLVT share | at most 35% of cells | 6.30% (9,743 of 154,672) | power table |
+| scan | 16 chains, every flop | 16 of 16 chains, 26,663 of 26,663 flops shifted through; the four-state reset run and the gating check pass | own checks on run 19's final netlist |
 | total power | | 55.24 mW at TT on `test=workload`, 35.27 mW of it the SRAMs' abstract estimate | sign-off's power check |
 | hand-off views | read back, port models within budget | 6 of 6 steps pass; worst port margin 94.1 ps (SS setup, `ref_rsp_data`) and 22.6 ps (FF hold, `ref_rsp_data`) | `make handoff` |
 
