@@ -63,8 +63,8 @@ Run 19 unless named otherwise; "sign-off" is the figure of `signoff run
 
 Closed on run 19:
 
-- Routing: global route without overflow, a clean detailed route in one
-  pass of the router (1 h 23 min), and sign-off's routing, DRC and LVS checks.
+- Routing: global route without overflow, a clean detailed route in one run
+  of the router (1 h 23 min), and sign-off's routing, DRC and LVS checks.
 - Static drop (1.91%), power, placement, grid, macros, parasitics, corners,
   cell count, and the logic checks (structure, equivalence, crossings, the
   RTL match and the bench on both netlists) at sign-off.
