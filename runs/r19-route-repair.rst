@@ -188,13 +188,13 @@ on a loaded machine):
 - structure, equiv, crossings, rtl (2 to 6 minutes; 78 of 81,390 compare
   points rest on 20,000 random cycles) and gatesim (24 items, 4 minutes):
   pass.
-- clocks and the constraint audit (sdc, constrained, exceptions) were started
-  with the others. When this record was written their functional mode's audit
-  was past half of its 1,400 ports after 55 minutes and the shift mode's had
-  not started, so they have no result here. On run 16 this session the same
-  checks took 39 minutes each: 4 of 1,364 port registers over the bar at SS
-  (worst 91.4 ps), one clock pin at 148.8 ps of slew at TT, and the audit
-  passed.
+- clocks (1 h 43 min beside the others): open on clock pin slew alone, 9 of
+  26,663 pins over 60 ps at TT, worst lane 0's ``builder.candidate[4]`` at
+  75.8 ps; every port register inside the port skew bar at SS, TT and FF
+  (worst 47.05 ps against 47.15); clock skew 112.1 ps (run 16: 4 port
+  registers over, worst 91.4 ps; 1 pin at 148.8 ps).
+- sdc, constrained, exceptions (1 h 43 min): pass (10 exceptions over 1,096
+  endpoints).
 
 Against run 16 at sign-off, setup went from -208.4 ps on 2,907 endpoints
 (140.4 ns) to -70.5 ps on 207 (2.25 ns), hold at FF from -52.2 ps on 846

@@ -13,9 +13,9 @@ block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 latest layout is run 19 (RTL and flow of commit e7ec91d), built from
 synthesis to a clean route on 12 threads, with setup and hold repaired on the
 global router's parasitics and no ECO stage. Sign-off's checks ran on it
-group by group (`signoff run --only`): slack and electrical are open, the
-layout, decks, power, drop and logic checks pass, and the clocks check and
-the constraint audit had not finished when this was written. No whole
+group by group (`signoff run --only`): slack, electrical and clocks (clock
+pin slew) are open, and the layout, decks, power, drop, logic and
+constraint audit checks pass. No whole
 `make signoff` has run on it, so rebuilt, levels, goals, faults and record
 have not run. Every open item stands in `signoff/pending`.
 
@@ -36,9 +36,9 @@ Run 19 unless named otherwise; "sign-off" is the figure of `signoff run
 |---|---|---|---|
 | setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | -70.5 ps, 207 of 54,386 endpoints, 2.25 ns in all; worst from the reset tree and the list builders into lane 2's list entry gate enables (run 16: -208.4 ps, 2,907 endpoints) | sign-off's slack check |
 | hold | at SS, TT and FF | -38.9 ps at SS (8 endpoints), -29.7 ps at TT (23), -33.8 ps at FF (121) | sign-off's slack check |
-| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | 118.8 ps late skew, insertion 539.7 to 658.6 ps | own clock report, extracted |
-| port registers | within sign-off's port skew bar (47.15 ps at SS) | 130 of 1,344 beyond 30 ps of the mean, worst 50.8 ps early (run 16: 121, 52.0 ps); sign-off's clocks check on run 19 had not finished when this was written (run 16: 4 of 1,364 over the bar at SS, worst 91.4 ps) | own clock report, extracted; sign-off, run 16 |
-| clock pin slew | at most 60 ps at TT | run 16: 1 of 26,225 clock pins over, 148.8 ps (a register far from its leaf); not yet measured on run 19 | sign-off's clocks check, run 16 |
+| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | 112.1 ps (sign-off); 118.8 ps late skew, insertion 539.7 to 658.6 ps (own report) | sign-off's clocks check; own clock report |
+| port registers | within sign-off's port skew bar (47.15 ps at SS) | every port register within the bar at SS, TT and FF, worst 47.05 ps (run 16: 4 of 1,364 over at SS, worst 91.4 ps); own report: 130 of 1,344 beyond 30 ps of the mean | sign-off's clocks check; own clock report |
+| clock pin slew | at most 60 ps at TT | 9 of 26,663 clock pins over, worst 75.8 ps (run 16: 1 pin, 148.8 ps) | sign-off's clocks check |
 | hold cells | under 1% of cell area (closure target) | 12,690 cells, 1,291 um2, 5.7% of standard-cell area (run 16: 745 um2, 3.4%) | own count on the routed database |
 | slew and capacitance | no pin over its limit | 29 pins over the slew limit at FF, worst 0.342 ns against 0.32; none at SS or TT; no pin over its capacitance limit | sign-off's electrical check |
 | routing | overflow 0, first pass under about 5,000, clean within 90 minutes | overflow 0; clean in 1 h 23 min after nine passes, the first leaving 52,457 | router log; sign-off's routing check passes |
@@ -89,7 +89,8 @@ Open (each with its cause in `signoff/pending` and the run records):
   skew inside its balanced groups, and the hold repair at global route
   (12 ps margin) answers it. Hold misses of 38.9 ps remain on scan inputs
   and on the reference response inputs.
-- Port registers beyond 30 ps of the mean arrival (130 on run 19).
+- Clock pin slew: 9 registers far from their leaf buffer reach 75.8 ps at TT.
+  Every port register is inside sign-off's bar, but only just (47.05 ps).
 - The outline: the floorplan sizes the die from the current netlist at 53%,
   which gives 55,434 um2 against the 54,814 um2 goal; it must be fixed at
   286.74 x 191.16 um, and the floorplan check's utilisation then needs fewer
@@ -118,7 +119,7 @@ synthesis. Run 19 took 6 minutes for synthesis, 30 for
 placement, 14 for the tree stage, 8 for global routing with the balance, 48
 for the repair on the router's parasitics, 83 for detailed routing, and 8
 for finishing, GDS and views, on 12 threads beside other jobs. Sign-off's
-checks on run 19, run as groups side by side, took from 4 minutes (lvs, gatesim) to 28 minutes (the layout checks) each, apart from the clocks check and the constraint audit, which took 39 minutes each on run 16.
+checks on run 19, run as groups side by side, took from 4 minutes (lvs, gatesim) to 28 minutes (the layout checks) each, apart from the clocks check and the constraint audit, 1 h 43 min each (39 minutes each on run 16 with fewer jobs beside them).
 `ECO=1` puts the older ECO stage back between routing and finishing; its
 route draws every signal wire again (3 h 47 min on run 15).
 
