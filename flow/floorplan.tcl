@@ -33,8 +33,17 @@ set core_target [expr {$sized_area / $utilisation}]
 # OUTLINE
 # The die is exactly aspect_ratio wide. Its height is a multiple of 1.08 um, so that rows
 # fall on the die's M2 track pattern and the width is a whole number of sites.
-set height [expr {((1.0 + $aspect_ratio) * $core_margin + sqrt(pow((1.0 + $aspect_ratio) * $core_margin, 2) - $aspect_ratio * (4.0 * $core_margin * $core_margin - $core_target))) / $aspect_ratio}]
-set die_height [expr {round($height / 1.08) * 1.08}]
+# A block whose outline was fixed at RTL freeze gives die_height and keeps it, whatever the
+# current netlist's size; otherwise the height follows the utilisation.
+if {[info exists die_height]} {
+  puts [format "Die height fixed at %.2f um" $die_height]
+} else {
+  set height [expr {((1.0 + $aspect_ratio) * $core_margin + sqrt(pow((1.0 + $aspect_ratio) * $core_margin, 2) - $aspect_ratio * (4.0 * $core_margin * $core_margin - $core_target))) / $aspect_ratio}]
+  set die_height [expr {round($height / 1.08) * 1.08}]
+}
+if {abs($die_height / 1.08 - round($die_height / 1.08)) > 1e-6} {
+  error "die height $die_height um is not a multiple of 1.08 um"
+}
 set die_width [expr {$die_height * $aspect_ratio}]
 set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t

@@ -40,8 +40,19 @@ module mrg #(
   output logic [255:0]         res_data
 );
 
+  // RESET COPIES
+  localparam int RESET_DISPATCH = 0;
+  localparam int RESET_HISTORY  = 1;
+  localparam int RESET_MOTION   = 2;
+  localparam int RESET_SOURCE   = 3;
+  localparam int RESET_COLLOC   = 4;
+  localparam int RESET_RESULT   = 5;
+  localparam int RESET_LANE     = 6;
+  localparam int RESET_COPIES   = RESET_LANE + LANES;
+
   logic [2:0]             reset_tree;       // stage 0 at the pin
   logic                   rst;
+  logic [RESET_COPIES-1:0] unit_reset;      // last stage, one copy per unit
   logic                   reset_next;
   logic                   quiet;
 
@@ -105,10 +116,13 @@ module mrg #(
   logic [LANES-1:0]       rs_take1;
 
   // RESET TREE
+  // The last stage is copied for each unit, so that each copy's fanout stays
+  // inside its unit and reaches the unit's clock gate enables in time.
   always_ff @(posedge clk) begin
     reset_tree[0] <= !rst_n;
     reset_tree[1] <= reset_tree[0];
     reset_tree[2] <= reset_tree[1];
+    unit_reset    <= {RESET_COPIES{reset_tree[1]}};
   end
 
   // Ready and valid flops take reset_next, the tree's state one cycle ahead,
@@ -156,7 +170,7 @@ module mrg #(
     .LANES (LANES)
   ) dispatch (
     .clk                   (clk),
-    .rst                   (rst),
+    .rst                   (unit_reset[RESET_DISPATCH]),
     .reset_next            (reset_next),
     .scan_en               (scan_en),
     .shp_valid             (shp_valid),
@@ -190,7 +204,7 @@ module mrg #(
   // HISTORY
   mrg_history history_table (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (unit_reset[RESET_HISTORY]),
     .scan_en       (scan_en),
     .update        (history_update),
     .motion        (history_motion),
@@ -204,7 +218,7 @@ module mrg #(
     .LANES (LANES)
   ) motion (
     .clk                   (clk),
-    .rst                   (rst),
+    .rst                   (unit_reset[RESET_MOTION]),
     .reset_next            (reset_next),
     .scan_en               (scan_en),
     .mw_valid              (mw_valid),
@@ -233,7 +247,7 @@ module mrg #(
     .LANES (LANES)
   ) source (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (unit_reset[RESET_SOURCE]),
     .reset_next        (reset_next),
     .scan_en           (scan_en),
     .src_valid         (src_valid),
@@ -257,7 +271,7 @@ module mrg #(
     .LANES (LANES)
   ) colloc (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (unit_reset[RESET_COLLOC]),
     .reset_next        (reset_next),
     .scan_en           (scan_en),
     .col_valid         (col_valid),
@@ -281,7 +295,7 @@ module mrg #(
     .LANES (LANES)
   ) result (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (unit_reset[RESET_RESULT]),
     .reset_next  (reset_next),
     .scan_en     (scan_en),
     .res_valid   (res_valid),
@@ -304,7 +318,7 @@ module mrg #(
       .REF_CREDITS (REF_CREDITS)
     ) lane_unit (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (unit_reset[RESET_LANE + lane]),
       .scan_en          (scan_en),
       .quiet            (quiet),
       .open             (lane_open[lane]),

@@ -6,8 +6,11 @@ set source_banks *source*
 set colloc_banks *colloc*
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze (run 10): 177 rows, 286.74 x 191.16 um. The utilisation
+# sized it then and is the floorplan check's reference now.
 set utilisation 0.53
 set aspect_ratio 1.5
+set die_height 191.16
 set core_margin 1.08
 set macro_halo 1.08
 
