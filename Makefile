@@ -70,9 +70,10 @@ CTS_INPUTS = $(BUILD_DIR)/2_place.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flo
   flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/clock_balance.tcl flow/clock_report.tcl flow/reports.tcl flow/scan_restitch.tcl $(SDC)
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/3_cts.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl flow/reports.tcl \
   flow/$(BLOCK)/clock_balance.tcl flow/clock_report.tcl $(SDC)
-ROUTE_REPAIR_INPUTS = $(BUILD_DIR)/4_1_balance.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl flow/reports.tcl $(SDC)
+ROUTE_REPAIR_INPUTS = $(BUILD_DIR)/4_1_balance.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl flow/$(BLOCK)/gate_skew.tcl \
+  flow/reports.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD_DIR)/4_1_global_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/route.tcl
-ECO_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl \
+ECO_INPUTS = $(BUILD_DIR)/4_route.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/gate_skew.tcl \
   flow/reports.tcl flow/clock_report.tcl $(SDC)
 ECO_ROUTE_INPUTS = $(BUILD_DIR)/4_2_eco_edit.odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/eco.tcl
 FINAL_INPUTS = $(BUILD_DIR)/$(FINISH_FROM).odb flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/finish.tcl \

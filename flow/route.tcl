@@ -78,6 +78,23 @@ if {$step eq "repair"} {
     detailed_placement
     global_route -end_incremental
 
+    # USEFUL SKEW AT CLOCK GATES
+    # Run 19's worst extracted paths ended at clock gate enables (lane 2's list entry gates, the
+    # source and motion bank gates), which met here or missed by up to 56 ps. Gates whose enable
+    # has less than 30 ps are moved later within their branch's launch and hold slack, before
+    # the hold repair takes that hold slack up.
+    estimate_parasitics -global_routing
+    set skew_select 30
+    set skew_target 30
+    set skew_prefix route_skew
+    global_route -start_incremental
+    source $flow_dir/$block_name/gate_skew.tcl
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+
     set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $hold_cells
     unset_case_analysis [get_ports scan_en]
@@ -93,6 +110,20 @@ if {$step eq "repair"} {
     global_route -end_incremental
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+    # The second setup repair reopened hold on run 19 (scan inputs of lane 1's list builder,
+    # -38.9 ps at sign-off), and sign-off read 29 pins over the slew limit at FF. A last hold
+    # pass, which keeps setup, and a slew and capacitance pass close the stage.
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    unset_dont_use $hold_cells
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 12 -setup_margin 0 -verbose
+    set_case_analysis 0 [get_ports scan_en]
+    set_dont_use $hold_cells
+    repair_design -slew_margin 20 -cap_margin 10
   }
 
   global_route -start_incremental
