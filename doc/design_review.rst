@@ -300,3 +300,47 @@ RTL is that of run 17.
      - high
      - Change backed out. The gate enables that miss setup once the branches are balanced stay open, with no fix in the RTL yet.
      - Run 18: -12.2 ps at the tree stage with placement parasitics, but -358.3 ps and TNS -508.8 ns at global route, against run 17's -230.8 ps and -34.1 ns. No run covers the open enables yet.
+
+Reset copy change
+-----------------
+
+On run 19 the worst setup path at sign-off ran from ``reset_tree[2]``, whose
+one flop reset every unit, through its buffer tree into lane 2's list entry
+gate enables (-70.5 ps at SS). Every gate enable includes its unit's reset,
+and the gates' clock pins lead the registers by their branch's depth. We
+copied the tree's last stage once for each unit (``unit_reset``, nine copies
+with three lanes), each loaded from ``reset_tree[1]``, so that each copy's
+fanout stays inside its unit. The register file and ``quiet`` still take
+``reset_tree[2]``. The change was reviewed by reading the top level and every
+unit's use of ``rst`` before and after, against the Specification's Reset
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 35 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A copy that changed in another cycle than ``reset_tree[2]`` would let its unit leave reset early or late against ``reset_next``, which the ready and valid flops take.
+     - high
+     - None needed. Every copy and ``reset_tree[2]`` load ``reset_tree[1]`` at the same edge.
+     - Bench, 16 of 16 items, with ``test=rst_core`` (core reset in mid-shape); sign-off's equivalence check on each netlist
+   * - 2
+     - Synthesis merges equal flops, which would give one flop again.
+     - low
+     - None needed. Every opt pass runs with ``-keepdc``.
+     - Synthesis of run 20: nine flops ``unit_reset[0]`` to ``unit_reset[8]``, 26,672 flops in all (run 19: 26,663)
+   * - 3
+     - The copies are scan flops, so after a shift the units can capture different reset values.
+     - low
+     - None needed. That happens in test mode only, where the capture values come from the pattern.
+     - Scan shift check on the final netlist of run 20
+   * - 4
+     - A copy stuck low would leave its unit out of a core reset.
+     - medium
+     - None in the RTL.
+     - Sign-off's mutant check on this RTL catches 27 of 30, the same three survivors as before the change (none in the reset copies); ``test=rst_core`` resets in mid-shape

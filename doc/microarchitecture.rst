@@ -76,7 +76,7 @@ Lane ports
 
 The lane is the unit of parallel work, and its ports are fixed here so that
 the lane and the shared units can be built apart. ``rst`` is the registered
-core reset from the last stage of the reset tree, active high, and ``quiet``
+core reset from the lane's own copy of the reset tree's last stage, active high, and ``quiet``
 is the OR of the raw reset and every tree stage. Reads are granted in the cycle of
 the request, and data returns a fixed number of cycles later in grant order.
 

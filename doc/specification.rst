@@ -480,7 +480,9 @@ Reset
 
 Both resets are synchronous and active low. ``rst_n`` is registered at the
 port and fanned out through a registered tree of three stages, and the units
-are reset by the last stage. Let E0 be the first ``clk`` edge that samples
+are reset by the last stage. That stage has one copy for each unit (the
+dispatcher, the history table, the three load units, the result unit and each
+lane) and one for the register file, all loaded in the same cycle. Let E0 be the first ``clk`` edge that samples
 ``rst_n`` low and E1 the first that samples it high again. No transfer happens
 on any port at the edges from E0+1 to E1+2, because the ready and valid
 outputs take the raw ``rst_n`` and the reset tree into their next state. The
