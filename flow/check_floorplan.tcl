@@ -6,6 +6,8 @@ source $flow_dir/$block_name/setup.tcl
 # TARGETS
 set target_utilisation 0.53
 set target_aspect 1.5
+set target_die_width 286.74
+set target_die_height 191.16
 set target_srams 7
 set target_chains 16
 set top_signal_layer M7
@@ -71,6 +73,13 @@ set core [$block getCoreArea]
 set placed [utilisation $block]
 verdict [expr {$placed >= $target_utilisation - 0.005 && $placed <= $target_utilisation + 0.04}] \
   [format "utilisation after placement %.2f%% (target %.0f%%, up to 4 points over)" [expr {100 * $placed}] [expr {100 * $target_utilisation}]]
+
+# The outline was fixed at RTL freeze: 177 rows of 1.08 um, 3:2.
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+verdict [expr {abs($die_width - $target_die_width) < 0.001 && abs($die_height - $target_die_height) < 0.001}] \
+  [format "die %.2f x %.2f um, %.0f um2 (outline fixed at %.2f x %.2f um)" $die_width $die_height \
+  [expr {$die_width * $die_height}] $target_die_width $target_die_height]
 
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($ratio - $target_aspect) < 0.001}] \
