@@ -311,9 +311,11 @@ holds them and the flow's settings to the targets of the specification, which
 it states itself:
 
 - utilisation and aspect settings at 53% and 1.5;
-- utilisation of the scan netlist within 0.5 points of 53%, and at most 4 points
-  over after placement, where port buffers and repair add cells;
-- die aspect 1.5;
+- the die fixed at RTL freeze, 286.74 x 191.16 um, with aspect 1.5;
+- utilisation at most 4 points over 53% after placement, where port buffers and
+  repair add cells. The scan netlist's own share of the fixed outline is
+  printed as a figure, since the RTL has grown since the freeze (53.73% on run
+  20 against 53.13% at the freeze);
 - seven SRAMs, each with its pins on its east edge, no row or cell within its
   halo, and a full channel beside its pin edge;
 - every port in its group's edge and layer, and each lane's reference pins in

@@ -610,7 +610,10 @@ and the margin m, rounded to whole rows, and the width is 1.5 times that.
 Scan flops replace plain ones after the floorplan, so the stage counts the
 flops and adds the difference for each. The current RTL is larger than the
 frozen one (Size), and repair and hold cells add more. Run 16's routed block,
-of the frozen RTL, reads 57.39%, over the floorplan check's bar of 57%.
+of the frozen RTL, reads 57.39%, over the floorplan check's bar of 57%. From
+run 20 the floorplan stage takes the die height from the block's settings
+rather than from the netlist, so the outline stays the frozen one while the
+netlist grows (53.73% of the core on run 20's scan netlist).
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
