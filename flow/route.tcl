@@ -73,16 +73,13 @@ if {$step eq "repair"} {
     detailed_placement
     global_route -end_incremental
 
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-
     # USEFUL SKEW AT CLOCK GATES
     # Run 19's worst extracted paths ended at clock gate enables (lane 2's list entry gates, the
-    # source and motion bank gates), which met here or missed by up to 56 ps. Gates whose enable
-    # has less than 30 ps are moved later within their branch's launch and hold slack, before
-    # the hold repair takes that hold slack up.
+    # source and motion bank gates), which met here or missed by up to 56 ps. On run 20 the setup
+    # repair spent 13 minutes on lane 2's entry gate enables at -89.9 ps without a gain, since
+    # sizing cannot win back the gate's clock lead (228 ps on lane 0's). Gates whose enable has
+    # less than 30 ps are moved later within their branch's launch and hold slack, before the
+    # setup repair, and before the hold repair takes that hold slack up.
     estimate_parasitics -global_routing
     set skew_select 30
     set skew_target 30
@@ -94,6 +91,12 @@ if {$step eq "repair"} {
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
+
+    # Each setup pass is bounded, so that endpoints that no move improves cannot hold the stage.
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
 
     set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $hold_cells
@@ -109,7 +112,7 @@ if {$step eq "repair"} {
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
 
     # The second setup repair reopened hold on run 19 (scan inputs of lane 1's list builder,
     # -38.9 ps at sign-off), and sign-off read 29 pins over the slew limit at FF. A last hold
