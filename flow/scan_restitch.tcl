@@ -93,7 +93,10 @@ proc scan_restitch::trace {block index} {
   }
 }
 
-# The load on a register's output net through which its chain reaches the scan output
+# The load on a register's output net through which its chain reaches the scan output. A buffer
+# that also drives functional loads is passed through, so that moving the attachment moves the
+# scan output alone: on run 20 the buffer nearest the old last register also fed three lanes'
+# source data, and moving its input to the new last register broke equivalence.
 proc scan_restitch::output_attachment {net index} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq "scan_out\[$index\]"} {
@@ -111,11 +114,64 @@ proc scan_restitch::output_attachment {net index} {
     lassign [sinks [$output getNet]] iterms bterms
     foreach bterm $bterms {
       if {[$bterm getName] eq "scan_out\[$index\]"} {
-        return $iterm
+        if {[llength $iterms] == 0 && [llength $bterms] == 1} {
+          return $iterm
+        }
+        return [output_attachment [$output getNet] $index]
       }
     }
   }
   error "no path from [$net getName] to scan_out\[$index\]"
+}
+
+# The driver that each functional input pin reaches back through buffers; scan, enable and clock
+# pins are left out, since the stitch changes them
+proc scan_restitch::functional_sources {block} {
+  set origin {}
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {[is_buffer $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE CLK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $origin $name]} {
+        dict set origin $name [source_of $net]
+      }
+      dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [dict get $origin $name]
+    }
+  }
+  return $sources
+}
+
+proc scan_restitch::source_of {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "[$net getName] (port)"
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return "[$inst getName] (open input)"
+    }
+  }
+  error "buffer chain from [$net getName] longer than 100"
 }
 
 # Rows of {item x y} ordered along the stripe in bands of BAND um, southwards if SOUTH is 1
@@ -286,6 +342,7 @@ proc restitch_scan_chains {bin_width by_leaf} {
       dict set arrivals [[$iterm getInst] getName] $arrival
     }
   }
+  set before [scan_restitch::functional_sources $block]
   set touched {}
   set index 0
   while {[$block findBTerm scan_in\[$index\]] ne "NULL"} {
@@ -296,6 +353,19 @@ proc restitch_scan_chains {bin_width by_leaf} {
   }
   set removed [scan_restitch::remove_dangling $block [dict keys $touched]]
   puts "scan_restitch: $index chains, [dict size $touched] nets changed, $removed buffers left without load taken out"
+
+  # The stitch must leave every functional input on the driver it had.
+  set after [scan_restitch::functional_sources $block]
+  set changed {}
+  dict for {pin source} $before {
+    if {![dict exists $after $pin] || [dict get $after $pin] ne $source} {
+      lappend changed $pin
+    }
+  }
+  if {[llength $changed] > 0 || [dict size $after] != [dict size $before]} {
+    error "scan_restitch: [llength $changed] functional inputs changed driver, first [lrange $changed 0 4]"
+  }
+  puts "scan_restitch: [dict size $after] functional inputs keep their drivers"
   set live {}
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
