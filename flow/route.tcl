@@ -98,10 +98,14 @@ if {$step eq "repair"} {
     detailed_placement
     global_route -end_incremental
 
+    # The hold passes keep 30 ps of setup. With none, on run 20, they put hold cells on input and
+    # address segments that setup-critical paths share (mw_valid into the motion bank gate's
+    # enable, shp_valid into csr.shapes_q, the lanes' collocated address into its bank), and the
+    # incremental route after the last pass took those paths from 0 to -116.1 ps.
     set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $hold_cells
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 12 -setup_margin 0 -verbose
+    repair_timing -hold -hold_margin 12 -setup_margin 30 -verbose
     set_case_analysis 0 [get_ports scan_en]
     set_dont_use $hold_cells
 
@@ -123,7 +127,7 @@ if {$step eq "repair"} {
     estimate_parasitics -global_routing
     unset_dont_use $hold_cells
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 12 -setup_margin 0 -verbose
+    repair_timing -hold -hold_margin 12 -setup_margin 30 -verbose
     set_case_analysis 0 [get_ports scan_en]
     set_dont_use $hold_cells
     repair_design -slew_margin 20 -cap_margin 10
