@@ -20,6 +20,9 @@ registered terms (commit 6f48148, backed out after it), built on 3 threads.
 Run 19 is the RTL of run 17 built from synthesis on 12 threads with the
 latency balance run again at global route and setup and hold repaired there
 (commit e7ec91d), finished without the ECO stage.
+Run 20 is that RTL with the reset tree's last stage copied per unit, on the
+outline fixed at RTL freeze, with the useful skew at clock gates in the
+repair at global route, built by one ``make signoff`` on 14 threads.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -69,4 +72,8 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 19  tree      3      -38.9      -1.1       -5.0      n/a        n/a    31,177       Run 19
 19  global    3      -56.4      -1.6       -52.6     0          n/a    31,888       Run 19
 19  detail    3      -70.5      -2.3       -38.9     0          0      31,888       Run 19
+20  place     3      -63.6      -0.3       not run   5 (M6)     n/a    29,566       Run 20
+20  tree      3      -34.5      -1.7       -1.2      n/a        n/a    30,861       Run 20
+20  global    3      -116.1     -5.8       -68.2     0          n/a    31,725       Run 20
+20  detail    3      -96.2      -7.0       -64.4     0          0      31,725       Run 20
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================
