@@ -75,5 +75,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 20  place     3      -63.6      -0.3       not run   5 (M6)     n/a    29,566       Run 20
 20  tree      3      -34.5      -1.7       -1.2      n/a        n/a    30,861       Run 20
 20  global    3      -116.1     -5.8       -68.2     0          n/a    31,725       Run 20
-20  detail    3      -96.2      -7.0       -64.4     0          0      31,725       Run 20
+20  detail    3      -87.5      -6.3       -64.4     0          0      31,725       Run 20
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================
