@@ -157,3 +157,32 @@ that every functional input pin of the block keeps the driver that it
 reaches through buffers. On run 20's placed database the former code fails
 that check (3 inputs changed driver: ``_179100_/B``, ``_179366_/B``,
 ``_179546_/B``), and the new code keeps all 272,379.
+
+Sign-off
+--------
+
+``make signoff`` ran the whole sign-off on run 20's files in 1 h 44 min,
+beside a second build on 14 threads. The verdict is SIGNOFF FAIL: 20 checks
+pass (among them drc, lvs, routing, placement, grid, macros, parasitics,
+corners, size, structure, crossings, sdc, constrained, exceptions, bench,
+coverage, mutants and goals, with ``die_area_um2=54813``); gatesim, equiv and
+rtl fail on the restitch defect above; power and ir stop because the bench
+fails on the final netlist; slack, clocks and electrical are open::
+
+    setup/func/SS  -96.2 ps, 413 of 54,404 endpoints, 6.99 ns, mw_valid to motion.bank_gate/ENA
+    hold/func/SS   -64.4 ps (19), TT -57.5 ps (45), FF -50.2 ps (134), csr.lambda_q[12] to csr.shapes_q[6]/SI
+    slew           1 pin at SS (0.3248 ns), 9 at FF (0.3235 ns), against 0.32
+    clocks         port skew 56.3 ps at SS (2 of 1,364 over 47.15), clock pin slew 118.7 ps at TT (7 pins)
+
+The timing group ran its six STA sessions one after another (4 minutes
+each), then the constraint audit of each mode on one thread (func 35
+minutes, shift about as long). The project's own checks on the final
+netlist: scan shift (16 chains, 26,672 flops) and four-state reset pass; the
+power check fails for the same bench failure; the floorplan check fails on
+utilisation alone (58.66%). ``runs/signoff.csv`` was not updated from this
+run, since its netlist is not the RTL.
+
+Not done: the power table and hand-off views were not built from run 20.
+A second build with the fixed restitch and 30 ps of setup kept in the hold
+passes (commit 19f17fb) was started and stopped at landing, during the
+repair at global route.

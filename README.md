@@ -38,14 +38,14 @@ its netlist passed every logic check.
 | function | final netlist equal to the RTL | run 20: 24 of 26,675 registers differ (a restitch defect, fixed since); run 19: equal | sign-off's equiv, rtl and gatesim checks |
 | setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | -96.2 ps, 413 of 54,404 endpoints, 6.99 ns in all; worst `mw_valid` into the motion bank gate's enable, through a hold cell on the input (run 19: -70.5 ps, 207 endpoints, 2.25 ns) | sign-off's slack check |
 | hold | at SS, TT and FF | -64.4 ps at SS (19 endpoints), -57.5 ps at TT (45), -50.2 ps at FF (134); worst a scan input in the register file (run 19: -38.9, -29.7, -33.8 ps) | sign-off's slack check |
-| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | CLOCKS_SKEW | sign-off's clocks check; own clock report |
-| port registers | within sign-off's port skew bar (47.15 ps at SS) | CLOCKS_PORTS | sign-off's clocks check; own clock report |
-| clock pin slew | at most 60 ps at TT | CLOCKS_SLEW | sign-off's clocks check |
+| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | late skew 185.8 ps, insertion 482.5 to 668.3 ps (own report on the extracted block; run 19: 118.8 ps) | sign-off's clocks check; own clock report |
+| port registers | within sign-off's port skew bar (47.15 ps at SS) | 2 of 1,364 port registers over the bar at SS, worst 56.3 ps (lane 2's `next_shape`); own report: 54 of 1,344 beyond 30 ps of the mean (run 19: none over the bar) | sign-off's clocks check; own clock report |
+| clock pin slew | at most 60 ps at TT | 7 of 26,672 clock pins over, worst 118.7 ps at `history_table.table_q[82]` (run 19: 9 pins, 75.8 ps) | sign-off's clocks check |
 | hold cells | under 1% of cell area (closure target) | 11,974 cells, 1,219 um2, 5.44% of standard-cell area (run 19: 1,291 um2, 5.7%) | own count on the routed database |
 | slew and capacitance | no pin over its limit | 1 pin over the slew limit at SS (0.3248 ns against 0.32) and 9 at FF (0.3235 ns); no pin over its capacitance limit (run 19: 29 at FF, 0.342 ns) | sign-off's electrical check |
-| routing | overflow 0, first pass under about 5,000, clean within 90 minutes | overflow 0; clean in 73 minutes after nine passes, the first leaving 53,089 | router log; ROUTING |
+| routing | overflow 0, first pass under about 5,000, clean within 90 minutes | overflow 0; clean in 73 minutes after nine passes, the first leaving 53,089 | router log; sign-off's routing check passes |
 | DRC, LVS | clean | pass | sign-off's drc and lvs checks |
-| static drop | at most 3% of the supply | IR_DROP | sign-off's ir check |
+| static drop | at most 3% of the supply | not measured on run 20: sign-off's ir check needs the bench to pass on the final netlist, which fails (restitch defect); run 19: 1.91% | sign-off's ir check |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
 | coverage | 90% of lines and branches | pass | sign-off's coverage check |
@@ -58,7 +58,7 @@ its netlist passed every logic check.
 | flops behind clock gates | at least 90% | run 19: 99.36% (26,492 of 26,663) | power table |
 | SLVT share | at most 35% of cells | run 19: 6.30% (9,743 of 154,672) | power table |
 | scan | 16 chains, every flop | 16 of 16 chains, 26,672 of 26,672 flops shifted through; the four-state reset run passes | own checks on run 20's final netlist |
-| total power | | POWER | sign-off's power check |
+| total power | | not measured on run 20, for the same reason; run 19: 55.24 mW at TT on `test=workload`, 35.27 mW of it the SRAMs' abstract estimate | sign-off's power check |
 | hand-off views | read back, port models within budget | run 19: 6 of 6 steps pass; worst port margin 94.1 ps (SS setup, `ref_rsp_data`) and 22.6 ps (FF hold, `ref_rsp_data`) | `make handoff` |
 
 ## Closed and open
@@ -72,7 +72,13 @@ Closed:
   detailed route in 73 minutes, and sign-off's DRC and LVS checks.
 - One `make signoff` from an empty build folder builds the block and runs
   the whole sign-off: on run 20 the build took 3 h 47 min of wall time on 14
-  threads, 29 minutes of it a stopped first try of the repair stage.
+  threads (29 minutes of it a stopped first try of the repair stage), and
+  the sign-off run 1 h 44 min beside another build. Its verdict is SIGNOFF
+  FAIL: gatesim, equiv and rtl fail on the restitch defect, and power and ir
+  cannot run because the bench fails on that netlist; slack, clocks and
+  electrical are open; the other 20 checks pass. The sign-off run's longest
+  part is the constraint audit, which runs one mode after the other on one
+  thread (35 minutes each on run 20).
 - Power by load case within its limits on run 19 (idle 11.3%, one lane busy
   41.5%), 99.36% of flops gated and 6.30% SLVT cells, in
   `doc/power_table.rst`, and the hand-off views of run 19.
