@@ -256,7 +256,7 @@ ci-floorplan:
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-CI_STEPS := ci-signoff ci-flow ci-early ci-floorplan
+CI_STEPS := ci-signoff bench-lanes ci-flow ci-early ci-floorplan
 
 ci:
 	$(call run_steps,$(CI_STEPS))

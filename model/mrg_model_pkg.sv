@@ -1,7 +1,11 @@
 package mrg_model_pkg;
 
   // PARAMETERS
+`ifdef MRG_LANES
+  localparam int LANES = `MRG_LANES;
+`else
   localparam int LANES = 3;
+`endif
   localparam int REF_CREDITS = 16;
   localparam int SLOT = 24;
   localparam int MAX_CANDIDATES = 10;

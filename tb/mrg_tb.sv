@@ -53,7 +53,12 @@ module mrg_tb;
   logic res_ready = 1'b0;
   wire [255:0] res_data;
 
+  // The lane count of the own five-lane runs, which the sign-off bench never sets
+`ifdef MRG_LANES
+  mrg #(.LANES(LANES)) dut (
+`else
   mrg dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .csr_clk(csr_clk),

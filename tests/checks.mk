@@ -50,3 +50,13 @@ power-table:
 	python3 tests/power/table.py $(CHECK_NETLIST) --spef $(POWER_SPEF) --sdc $(SDC) --jobs $(POWER_JOBS) \
 	  --note "$(POWER_NOTE)" --out $(CHECKS_DIR)/power_table --table doc/power_table.rst 2>&1 \
 	  | tee $(CHECKS_DIR)/power_table.log
+
+# FIVE-LANE BENCH
+# The bench at the largest lane count, which the sign-off bench (the RTL's default of three) never
+# builds. Each entry is one run's plusargs.
+LANES_BENCH_DIR ?= build/bench_lanes5
+LANES_BENCH_RUNS ?= "+test=workload +seed=21" "+test=stalls +seed=22"
+
+.PHONY: bench-lanes
+bench-lanes:
+	python3 tests/bench_lanes/run.py --lanes 5 --out $(LANES_BENCH_DIR) --threads $(THREADS) $(LANES_BENCH_RUNS)
