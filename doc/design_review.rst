@@ -27,7 +27,7 @@ First review
    * - 2
      - Lanes started in adjacent cycles, one result port and results in ticket order make the third and fourth shapes wait 9 and 10 cycles, and a short list 14.
      - high
-     - Lanes start at least two cycles apart, the last prediction beat falls at a fixed slot cycle, results leave in completion order with the tag, and the lane path is 5 cycles (second review, case 3).
+     - Lanes start at least two cycles apart, the last prediction beat falls at a fixed slot cycle, results leave in the order in which they reach the result port, with the tag, and the lane path is 5 cycles (second review, case 3).
      - 8-cycle assertion in every run, with short lists and shapes at CTU and picture edges in ``test=short_lists``, and back-to-back shapes in ``test=workload``
    * - 3
      - Writes held while any shape still reads wait for the whole burst, and a consumer that holds ``res_ready`` low until its writes go through deadlocks the block.

@@ -180,8 +180,7 @@ Host rules
   ``dir`` = 0. Window refills are written with ``hist`` = 0.
 - Source and collocated loads for a new CTU are sent before the shapes of that
   CTU. A shape accepted during a load sees only the beats accepted before it.
-- Tags of shapes in flight should differ, since results leave in completion
-  order and are matched by tag.
+- Tags of shapes in flight should differ, since results are matched by tag.
 
 Resets
 ------

@@ -61,7 +61,7 @@ Registers
 
 Registers are 32 bits wide and addressed by word. Reads of unlisted addresses
 return 0, and writes to them or to read-only fields are acknowledged and have
-no effect.
+no effect. Bits that hold no field read 0.
 
 ========= =========== ====== ========== ================================================
 address   name        access reset      fields
@@ -75,7 +75,8 @@ address   name        access reset      fields
 
 The ``ID`` and ``CTRL`` reset values are those of three lanes. The ``STATUS``
 counts wrap at 256. A result counts as sent when its second beat is
-transferred.
+transferred. A lane is busy while it holds a shape, awaits a response, has a
+credit out, or holds a result whose second beat is not yet on ``res_data``.
 
 A disabled lane takes no new shape and finishes the shapes that it holds.
 With every lane disabled, ``shp_ready`` stays low.
@@ -105,6 +106,8 @@ register write during traffic            ``lambda``, ``RATE`` and the history ta
                                          needs the new value waits for ``csr_ack`` first
 ``CTRL.lane_enable`` during traffic      takes effect for the next shape dispatched
 ``CTRL.hist_clear`` during traffic       shapes accepted after the access see an empty table
+one write of both ``CTRL`` fields        each takes effect on its own, as in the two rows
+                                         above
 two shapes finish in one cycle           their first beats leave before either second beat,
                                          the lower lane first
 ``res_ready`` low                        results wait in their lanes; a lane with a waiting

@@ -261,7 +261,8 @@ The pairwise average PA is formed when the list holds at least two entries
 and fewer than ``max_cands``. For each list L, if both entry 0 and entry 1 use
 L, its vector is ``(a + b + 1) >>> 1`` for each component and its reference
 index is entry 0's. If only one of them uses L, PA takes that entry's vector
-and index. Its ``dir`` is the OR of the two and its weight index is 0.
+and index. Its ``dir`` is the OR of the two and its weight index is 0. PA is
+pruned like the other candidates.
 
 The zero candidate Z (``dir`` = 1, everything else 0) is appended only when
 the list is still empty after PA, so every list holds at least one entry.
@@ -354,8 +355,9 @@ slot cycle 0, and the prediction requests of the current shape follow, timed
 so that the last one leaves in slot cycle 21 when credits allow. A slot lasts
 at least 24 cycles. When one runs over, the lane counts the cycles as a debt,
 and while the debt lasts a slot may end after 23 cycles, so that the lane
-keeps one shape every 24 cycles on average. All requests of a slot fit in 23
-cycles. It ends once the list build is done, every template
+keeps one shape every 24 cycles on average. The debt counts at most 7
+cycles. All requests of a slot fit in 23 cycles. It ends once the list build
+is done, every template
 request of the template stage and every prediction request of the prediction
 stage has been sent, and every prediction beat of the shape before has
 arrived. The shapes then move on together. A shape's prediction requests
@@ -396,11 +398,13 @@ cycles after the last prediction beat, whenever ``res_ready`` is high from 16
 cycles before the last prediction beat on. With three lanes that is 8 cycles,
 the limit itself, so a larger lane count needs a shorter path. Right after a
 stall of ``res_ready`` the results that backed up leave first, and the bound
-can be missed by the beats still waiting. For this the result port sends every
-waiting first beat before any second beat. Among beats of one kind the one
-that has waited longest goes first, and among equals the lower lane, so
-results leave in completion order. A consumer matches both beats to the shape
-by tag.
+can be missed by the beats still waiting. A lane offers one result at a time,
+and its next result reaches the result port once the port has taken both
+beats of the result before it. The port sends every first beat at the port
+before any second beat. Among beats of one kind the one that has been at the
+port longest goes first, and among equals the lower lane. After a stall,
+results therefore need not leave in the order in which they finished. A
+consumer matches both beats to the shape by tag.
 
 Dispatch
 --------
@@ -441,7 +445,9 @@ earlier. The block keeps this as follows:
 
 A list build ends within about one slot, and no write or load ever waits on
 ``res_ready``, because a lane finishes its reads even when its later stages
-are stalled. A beat that waits is accepted within 48 cycles.
+are stalled. A beat that waits is accepted within 48 cycles. ``mw_ready``
+takes at most one write every three cycles, and ``src_ready`` and
+``col_ready`` each at most one beat every two cycles.
 
 Register port
 -------------
@@ -449,8 +455,8 @@ Register port
 The register port runs on ``csr_clk``, asynchronous to ``clk``. The host holds
 ``csr_req`` high, with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable,
 until ``csr_ack`` is high, which it is for one cycle per request, with
-``csr_rdata`` valid in that cycle. The next request may start in the cycle
-after.
+``csr_rdata`` valid in that cycle for a read and free for a write. The next
+request may start in the cycle after.
 
 The port side captures the request and raises a request level. The core side
 synchronizes the level through two flops, performs the access once, holds the
