@@ -3,17 +3,16 @@ Constraints
 
 The block is timed in two modes. In the functional mode ``clk`` runs at
 943 ps and ``csr_clk`` at 4 ns, with ``scan_en`` held low. In shift mode the
-tester runs both clocks at 10 ns with ``scan_en`` held high. Each mode has its
+tester runs both clocks at 10 ns and raises ``scan_en``. Each mode has its
 own constraint file (``flow/mrg/func.sdc`` and ``flow/mrg/shift.sdc``), in ps
 and fF, arranged by clock and then by interface. Both modes are timed at the
 slow corner (SS, 0.63 V, 100 C) and for hold at the typical and fast corners
 as well.
 
 The files hold no full false path, no clock group and no multicycle path.
-Each holds five exceptions, the case analysis of ``scan_en`` and the two
-bounds and two hold false paths of the register port crossing, each with its
-comment. Sign-off's constraint audit passed on run 14, with 10 exceptions
-over 1,096 of 108,030 timed endpoints and no blanket exception.
+Both hold the two bounds and two hold false paths of the register port
+crossing, each with its comment, and the functional file also holds the case
+analysis of ``scan_en``.
 
 Clocks and margins
 ------------------
@@ -60,7 +59,8 @@ interface                           clock       outside    inside     shift
 reference channels (``ref_``)       ``clk``     613 ps     330 ps     4 ns
 shapes, results, ``rst_n``          ``clk``     420 ps     523 ps     4 ns
 loads, decided motion               ``clk``     470 ps     473 ps     4 ns
-scan chains 0 to 14, ``scan_en``    ``clk``     377.2 ps   565.8 ps   4 ns
+scan chains 0 to 14                 ``clk``     377.2 ps   565.8 ps   4 ns
+``scan_en``                         ``clk``     not timed  not timed  4 ns
 register port (``csr_``)            ``csr_clk`` 1600 ps    2400 ps    4 ns
 scan chain 15                       ``csr_clk`` 1600 ps    2400 ps    4 ns
 =================================== =========== ========== ========== =========
@@ -73,7 +73,9 @@ east edge, and nothing follows the launch flops. Shapes, results, loads and
 decided motion have one register at each port. ``rst_n`` is synchronous and
 registered at the port, so it is timed as a data input with the shapes. The
 register port and the scan ports get 40% of their own clock outside. In
-shift mode every port gets 40% of 10 ns.
+shift mode every port gets 40% of 10 ns. ``scan_en`` is held at 0 in the
+functional mode, so its functional input delay of 377.2 ps is set but times
+no path, and its transition is timed in shift mode alone.
 
 The minimum delay is 0 on every port. The hold time of the port registers is
 therefore met inside the block, by hold buffers where needed.
@@ -101,7 +103,6 @@ Exceptions
 exception                          mode         reason
 ================================== ============ ===================================================
 ``scan_en`` at 0                   functional   scan shift is off
-``scan_en`` at 1                   shift        scan shift is on
 maximum delay of 943 ps, without   both         register port handshake, below
 clock latency, and no hold check
 ================================== ============ ===================================================
@@ -109,9 +110,14 @@ clock latency, and no hold check
 Case analysis of ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scan_en`` is static in each mode, so each file fixes it at its mode's
-value, and the functional and shift paths are each timed in their own mode.
-The flow lifts the case analysis for
+The functional file holds ``scan_en`` at 0, so functional paths are timed
+without the shift arcs of the scan flops. The shift file leaves it free. Its
+transition from the port to every scan enable pin and every clock gate's test
+pin is then timed against the 10 ns clock with 4 ns outside, and the shift
+paths with it. ``make signoff`` reports that slack on the routed block
+(``flow/scan_enable.tcl``, setup at SS and hold at FF), which fails if any
+scan enable pin has no timed path from the port or any slack is negative.
+The flow lifts the functional case analysis for
 two steps only. The placement stage's ``repair_design`` sees the enable free,
 or it would take the net as a constant and leave every scan enable pin on one
 driver (run 2). The hold repairs of the tree and ECO stages also see it free,

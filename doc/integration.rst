@@ -92,7 +92,7 @@ loads, decided motion                 ``clk``     470 ps   473 ps   ``src_valid`
                                                                     and motion bank gates' enables, setup -56.4 and
                                                                     -32.6 ps at SS with the global router's
                                                                     parasitics (run 19)
-``scan_en``, chains 0 to 14           ``clk``     377.2 ps 565.8 ps ``scan_in[0]`` to its first flop, hold -15.0 ps
+chains 0 to 14                        ``clk``     377.2 ps 565.8 ps ``scan_in[0]`` to its first flop, hold -15.0 ps
                                                                     at SS, -32.8 ps at TT, -46.1 ps at FF (run 14)
 register port                         ``csr_clk`` 1600 ps  2400 ps  not yet measured
 chain 15                              ``csr_clk`` 1600 ps  2400 ps  not yet measured
@@ -269,6 +269,10 @@ arrival, so the final netlist holds the order.
 
 - In shift mode both clocks run at 10 ns with ``scan_en`` high. ``scan_en``
   is also the test enable of every clock gate, so every gated flop shifts.
+- ``scan_en`` is held at 0 in the functional mode and timed in shift mode
+  alone, with 4 ns of the 10 ns outside, from the port to every scan enable
+  pin and clock gate test pin. A tester must therefore change it with both
+  clocks at the shift period.
 - No chain ends on a synchroniser's first stage.
 - Our own scan shift check shifted all 16 chains through the final netlist
   of run 15 (26,225 flops). Shift mode met setup on run 15, and its hold

@@ -2,9 +2,9 @@ CHECKS_DIR ?= build/checks
 CHECK_NETLIST ?= $(BUILD_DIR)/final/$(BLOCK).v
 CHECK_SPEF ?= $(wildcard $(BUILD_DIR)/final/$(BLOCK).spef)
 
-.PHONY: checks check-scan-shift check-scan-shift-place check-four-state check-power check-gating check-handoff power-table
+.PHONY: checks check-scan-shift check-scan-shift-place check-scan-enable check-four-state check-power check-gating check-handoff power-table
 
-checks: check-scan-shift check-four-state check-power check-gating
+checks: check-scan-shift check-scan-enable check-four-state check-power check-gating
 
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)
@@ -17,6 +17,15 @@ $(CHECKS_DIR)/place/$(BLOCK).v: $(BUILD_DIR)/2_place.odb
 
 check-scan-shift-place: $(CHECKS_DIR)/place/$(BLOCK).v
 	python3 tests/scan_shift/scan_shift.py $< --out $(CHECKS_DIR)/scan_shift_place 2>&1 | tee $(CHECKS_DIR)/scan_shift_place.log
+
+# The scan enable's own timing in shift mode, on the final database and its parasitics, or on
+# another database (placement parasitics then) given as SCAN_ENABLE_DATABASE with SCAN_ENABLE_SPEF=
+SCAN_ENABLE_DATABASE ?= $(BUILD_DIR)/final/$(BLOCK).odb
+SCAN_ENABLE_SPEF ?= $(CHECK_SPEF)
+check-scan-enable:
+	@mkdir -p $(CHECKS_DIR)
+	SCAN_ENABLE_DATABASE=$(SCAN_ENABLE_DATABASE) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/scan_enable.tcl 2>&1 | tee $(CHECKS_DIR)/scan_enable.log
 
 check-four-state:
 	@mkdir -p $(CHECKS_DIR)

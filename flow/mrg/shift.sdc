@@ -23,15 +23,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Shift mode holds scan_en high.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port budgets count from the mean clock arrival at the registers, once the tree is built.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival csr_clk]
 
 # CLK PORTS
+# scan_en has no case analysis here, so its own transition from the port to every scan enable and
+# clock gate test pin is timed against this clock, as are the shift and functional paths.
 set core_inputs [get_ports {rst_n scan_en scan_in[0:14] shp_valid shp_data* mw_valid mw_data* src_valid src_data* col_valid col_data* ref_req_credit* ref_rsp_valid* ref_rsp_data* res_ready}]
 set core_outputs [get_ports {scan_out[0:14] shp_ready mw_ready src_ready col_ready ref_req_valid* ref_req_data* res_valid res_data*}]
 set_input_delay {*}$core -max 4000 $core_inputs
