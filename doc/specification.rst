@@ -108,8 +108,15 @@ bits      field        meaning
 63:42     reserved
 ========= ============ ======================================================
 
-A compressed component with mantissa ``m`` and exponent ``e`` stands for the
-18-bit value ``m << min(e, 12)``, with ``m`` sign-extended.
+A compressed component with mantissa ``m`` and exponent ``e`` stands for ``m``
+when ``e`` is 0 and for ``(m XOR 32) << (e - 1)`` otherwise, with ``m``
+sign-extended before the XOR. For example 0x243 (``m`` = 3, ``e`` = 9) stands for 8960, and
+``m`` = -3 with ``e`` = 9 for -8960. The value is clipped to 18 bits, -131072
+to 131071. Of the codes that the standard writes, only ``m`` = 0 with
+``e`` = 13 (2^17) needs the clip. The standard never writes exponents 14 and
+15, and they follow the same rule, so every code with an exponent above 12
+stands for 131071 when ``m`` is positive or zero and for -131072 when it is
+negative.
 
 Source storage
 ~~~~~~~~~~~~~~

@@ -126,14 +126,23 @@ package mrg_model_pkg;
   endfunction
 
   // COLLOCATED MOTION
+  // (m ^ 32) << (e - 1) on the sign-extended mantissa, in integers, then
+  // clipped to 18 bits as the standard clips a collocated vector.
   function automatic logic [17:0] decompress(logic [9:0] component);
-    logic [17:0] mantissa;
+    int mantissa;
     int exponent;
-    mantissa = {{12{component[5]}}, component[5:0]};
+    int value;
+    mantissa = int'(signed'(component[5:0]));
     exponent = int'(component[9:6]);
-    if (exponent > 12)
-      exponent = 12;
-    return mantissa << exponent;
+    if (exponent == 0)
+      value = mantissa;
+    else
+      value = (mantissa ^ 32) * (1 << (exponent - 1));
+    if (value > 131071)
+      value = 131071;
+    if (value < -131072)
+      value = -131072;
+    return 18'(value);
   endfunction
 
   function automatic motion_t colloc_motion(logic [63:0] entry);

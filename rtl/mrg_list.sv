@@ -76,15 +76,23 @@ module mrg_list (
     return {bank, row_window, column_window[4:2]};
   endfunction
 
+  // Decoded as in the standard's reference software (convertMvFloatToFixed).
+  // Every code with an exponent above 12 lies beyond 18 bits and saturates.
   function automatic logic [17:0] expand(input logic [9:0] component);
     logic [17:0] mantissa;
     logic [3:0]  exponent;
+    logic [17:0] value;
     mantissa = {{12{component[5]}}, component[5:0]};
     exponent = component[9:6];
-    if (exponent > 4'd12) begin
-      exponent = 4'd12;
+    if (exponent == 4'd0) begin
+      value = mantissa;
+    end else if (exponent > 4'd12) begin
+      value = component[5] ? 18'h20000 : 18'h1ffff;
+    end else begin
+      mantissa[5] = ~component[5];
+      value = mantissa << (exponent - 4'd1);
     end
-    return mantissa << exponent;
+    return value;
   endfunction
 
   function automatic logic [17:0] average(input logic [17:0] one, input logic [17:0] other);

@@ -88,8 +88,10 @@ module mrg_result #(
     end
   end
 
+  // With rst_n low for one cycle, rst is high only once reset_next has fallen
+  // and while the lanes still hold their results, so rst also stops a send.
   assign load = !valid_q || res_ready;
-  assign send = load && |candidates && !reset_next;
+  assign send = load && |candidates && !reset_next && !rst;
   assign rs_take0 = send ? pick_first : '0;
   assign rs_take1 = send ? pick_second : '0;
 

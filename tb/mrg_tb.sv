@@ -204,6 +204,7 @@ module mrg_tb;
 
   // result port
   int last_ready_low;
+  int last_shape_beat;                   // last prediction beat of any shape
   bit result_waiting;
   logic [255:0] result_waiting_data;
   string ready_mode;
@@ -229,6 +230,13 @@ module mrg_tb;
   int sole_lane_since;
   int last_store_traffic;
   int entries_judged;
+
+  // directed collocated cases
+  logic [71:0] colloc_expect [logic [7:0]];  // decoded components by tag, mv0x in 17:0 to mv1y in 71:54
+  bit colloc_case_armed;
+  logic [15:0] colloc_case_geometry;
+  logic [71:0] colloc_case_motion;
+  int colloc_checks;
 
   // sole lane rate
   int finish_bound;                      // cycles per shape finished by the sole lane, 0 while unchecked
@@ -556,6 +564,13 @@ module mrg_tb;
     if (idle_before && enables_b == state_a.lane_enable)
       record.expect_lane = lowest_enabled(state_a.lane_enable);
     tally(record.variants[0]);
+    if (colloc_case_armed && shp_data[15:0] == colloc_case_geometry) begin
+      colloc_case_armed = 0;
+      colloc_expect[tag] = colloc_case_motion;
+      if (record.variants[0].list[0][71:0] != colloc_case_motion)
+        fail($sformatf("model: collocated candidate of shape tag %02h decodes to %018h, expected %018h", tag,
+                       record.variants[0].list[0][71:0], colloc_case_motion));
+    end
     inflight[tag] = record;
     nibble_owner[tag[3:0]] = record;
     accepted_total++;
@@ -748,6 +763,16 @@ module mrg_tb;
             fail($sformatf("lane %0d shape tag %02h sent request %0d (%016h) beyond its %0d", l, owner.shape.tag,
                            index, request, owner.total_requests(0)));
         end
+        if (index == 0 && colloc_expect.exists(owner.shape.tag)) begin
+          logic [17:0] expect_x;
+          logic [17:0] expect_y;
+          expect_x = colloc_expect[owner.shape.tag][17:0];
+          expect_y = colloc_expect[owner.shape.tag][35:18];
+          if (request[13:0] != 14'(signed'(expect_x) >>> 4) || request[27:14] != 14'(signed'(expect_y) >>> 4))
+            fail($sformatf("shape tag %02h collocated template request mvx=%0d mvy=%0d, expected %0d and %0d",
+                           owner.shape.tag, signed'(request[13:0]), signed'(request[27:14]),
+                           signed'(expect_x) >>> 4, signed'(expect_y) >>> 4));
+        end
         owner.next_request++;
         if (owner.last_request_is(index)) begin
           beat.last_of_shape = 1;
@@ -778,8 +803,10 @@ module mrg_tb;
       if (beat_on_pins[l] != null) begin
         if (outstanding_responses[l] > 0)
           outstanding_responses[l]--;
-        if (beat_on_pins[l].last_of_shape)
+        if (beat_on_pins[l].last_of_shape) begin
           beat_on_pins[l].owner.last_beat_cycle = cycle;
+          last_shape_beat = cycle;
+        end
         beat_on_pins[l] = null;
       end
       if (credit_on_pins[l]) begin
@@ -809,11 +836,13 @@ module mrg_tb;
     if (!(res_valid && res_ready))
       return;
     tag = res_data[7:0];
+    // A shape that reuses the tag of one ended by a reset has no result before its last prediction beat.
+    if (dead_tag.exists(tag) && (!inflight.exists(tag) || inflight[tag].last_beat_cycle < 0)) begin
+      fail($sformatf("result of a shape ended by the core reset: %s", beat_text(res_data)));
+      return;
+    end
     if (!inflight.exists(tag)) begin
-      if (dead_tag.exists(tag))
-        fail($sformatf("result of a shape ended by the core reset: %s", beat_text(res_data)));
-      else
-        fail($sformatf("result beat of no shape in flight (lost tag or duplicate): %s", beat_text(res_data)));
+      fail($sformatf("result beat of no shape in flight (lost tag or duplicate): %s", beat_text(res_data)));
       return;
     end
     record = inflight[tag];
@@ -838,6 +867,14 @@ module mrg_tb;
       record.alive[0] = 1;
       fail($sformatf("shape tag %02h result beat %0d mismatch\n  got      %s\n  expected %s\n  %s", tag, b,
                      beat_text(res_data), beat_text(record.variants[0].beats[b]), record.variants[0].describe()));
+    end
+
+    if (b == 0 && colloc_expect.exists(tag)) begin
+      colloc_checks++;
+      if (res_data[15:12] != 4'd1 || res_data[16 + 20 +: 4] != 4'd0 || res_data[16 + 24 +: 72] != colloc_expect[tag])
+        fail($sformatf("shape tag %02h collocated result: length %0d index %0d motion %018h, expected length 1 index 0 motion %018h",
+                       tag, res_data[15:12], res_data[16 + 20 +: 4], res_data[16 + 24 +: 72], colloc_expect[tag]));
+      colloc_expect.delete(tag);
     end
 
     if (b == 0) begin
@@ -899,6 +936,7 @@ module mrg_tb;
     foreach (inflight[tag])
       dead_tag[tag] = 1;
     inflight.delete();
+    colloc_expect.delete();
     for (int n = 0; n < 16; n++)
       nibble_owner[n] = null;
     for (int l = 0; l < LANES; l++) begin
@@ -1643,6 +1681,44 @@ module mrg_tb;
     $display("FIGURE power_to_ns %0.1f", $realtime);
   endtask
 
+  // A reset of one cycle timed from the last prediction beat of a shape, so
+  // that rst_n is low at edge E0 = beat + delay alone.
+  task automatic pulse_after_last_beat(int delay, int limit);
+    int start;
+    bit timed;
+    start = cycle;
+    timed = 0;
+    while (!timed && cycle - start < limit) begin
+      wait_cycles(1);
+      timed = last_shape_beat > start && cycle == last_shape_beat + delay - 1;
+    end
+    if (!timed)
+      fail($sformatf("bench: no last prediction beat within %0d cycles to time a reset from", limit));
+    note($sformatf("rst_n low at edge %0d alone, %0d cycles after the last prediction beat at edge %0d, %0d shapes in flight",
+                   cycle + 1, delay, last_shape_beat, inflight.num()));
+    reset_cycles_left = 1;
+    wait (in_reset);
+    wait (!in_reset);
+  endtask
+
+  task automatic one_cycle_resets();
+    wait_loads(2000);
+    write_rate_percent = 10;
+    shapes_to_send = 1000;
+    for (int delay = 1; delay <= 8; delay++) begin
+      wait_cycles(random_range(30, 60));
+      pulse_after_last_beat(delay, 400);
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(random_range(20, 120));
+      reset_cycles_left = 1;
+      wait (in_reset);
+      wait (!in_reset);
+    end
+    shapes_to_send = 0;
+    stream(40, 2000);
+  endtask
+
   task automatic test_rst_core();
     csr_access during;
     csr_access caught;
@@ -1715,6 +1791,9 @@ module mrg_tb;
     colloc_beats_left = 256;
     write_rate_percent = 20;
     stream(120, 6000);
+
+    // resets of one cycle with shapes in flight
+    one_cycle_resets();
   endtask
 
   task automatic test_rst_csr();
@@ -1771,8 +1850,50 @@ module mrg_tb;
     wait_shapes_sent(8000);
   endtask
 
+  // Shapes at the CTU corner with no neighbour and an empty history, so that
+  // each list holds the collocated candidate alone, read from unit C0.
+  task automatic directed_colloc();
+    int sizes [3];
+    int units [3];
+    logic [1:0] dirs [3];
+    logic [39:0] codes [3];
+    logic [71:0] values [3];
+    sizes = '{2, 4, 6};
+    units = '{17, 34, 51};
+    dirs = '{2'd1, 2'd1, 2'd3};
+    // Components mv1y, mv1x, mv0y and mv0x from the left, each as mantissa
+    // and exponent: 3 and 9, -3 and 9
+    codes[0] = {10'h000, 10'h000, 10'h27D, 10'h243};
+    values[0] = {18'd0, 18'd0, 18'(-8960), 18'd8960};
+    // 0 and 13, -32 and 12
+    codes[1] = {10'h000, 10'h000, 10'h320, 10'h340};
+    values[1] = {18'd0, 18'd0, 18'(-131072), 18'd131071};
+    // -1 and 15, 5 and 14, 31 and 1, -5 and 0
+    codes[2] = {10'h03B, 10'h05F, 10'h385, 10'h3FF};
+    values[2] = {18'(-5), 18'd63, 18'd131071, 18'(-131072)};
+    drain(1000);
+    for (int k = 0; k < 3; k++)
+      stim.colloc_plan[units[k]] = {22'($urandom), dirs[k], codes[k]};
+    colloc_beats_left = 256;
+    wait_loads(600);
+    clear_history();
+    colloc_checks = 0;
+    for (int k = 0; k < 3; k++) begin
+      forced_shape = encode_shape(0, 0, sizes[k], sizes[k], 8'h00, 0, 0, 4'd0, '0);
+      colloc_case_geometry = forced_shape[15:0];
+      colloc_case_motion = values[k];
+      colloc_case_armed = 1;
+      forced_shape_valid = 1;
+      stream(1, 500);
+      drain(1000);
+    end
+    if (colloc_checks != 3)
+      fail($sformatf("bench: %0d of 3 directed collocated shapes checked", colloc_checks));
+  endtask
+
   task automatic test_short_lists();
     bring_up(16'h0040, 2047);
+    directed_colloc();
     shape_style = "short";
     write_rate_percent = 10;
     write_hist_percent = 10;
@@ -2027,6 +2148,7 @@ module mrg_tb;
     next_rst_n = 0;
     next_csr_rst_n = 0;
     last_ready_low = -1;
+    last_shape_beat = -1;
     for (int l = 0; l < LANES; l++) begin
       last_not_busy[l] = 0;
       last_not_idle[l] = 0;
