@@ -361,12 +361,12 @@ stage has been sent, and every prediction beat of the shape before has
 arrived. The shapes then move on together. A shape's prediction requests
 start only while the lane owes fewer than two results, so a result always has
 room when its beats come back. A new shape enters list build at the start of
-a slot, in the next three cycles while the list stage is still empty, or at
+a slot, in the next four cycles while the list stage is still empty, or at
 once into an idle lane. A shape that already waits in the dispatcher when a
 slot of 24 cycles ends enters at the start of the next slot. After a slot
 that ends early on a debt or runs over, it may enter in the next three
 cycles instead, because the lane calls for the next shape early only in slot
-cycle 22 (open_ahead).
+cycle 22 (open_ahead), and only once its list build is done.
 
 With a round trip of at most 16 cycles, the last template beat of a shape
 arrives by cycle 1 of the next slot and its sorted order is ready before that
@@ -408,10 +408,16 @@ Dispatch
 The dispatcher accepts a shape only into a lane that can take it, at most one
 shape every two cycles, so lanes start at least two cycles apart. It chooses
 the lowest-numbered enabled lane that can take a shape in that cycle. The
-shape port's ready is registered, so an accepted shape may wait a few cycles
-in the dispatcher until a lane opens. While
-no lane can take a shape, while a source or collocated load beat waits, or
-while the block is in reset, ``shp_ready`` is low.
+shape port's ready is registered, so it rises only for an enabled lane that
+will still take a shape two and three cycles later. An accepted shape enters
+a lane in the cycle after its acceptance, or in the second cycle after it
+when a decided-motion write with ``hist`` = 1 comes with it, whatever
+``res_ready``, the fetch unit and the register port do. While no lane can
+take a shape, while a source or collocated load beat or a register access
+waits, or while the block is in reset, ``shp_ready`` is low. A register
+access is performed only in a cycle with ``shp_ready`` low and no shape
+waiting for a lane, so ``lane_enable`` never changes under an accepted
+shape.
 
 Stores and ordering
 -------------------

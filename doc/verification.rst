@@ -3,8 +3,9 @@ Verification
 
 The bench passes 16 of 16 items with 23.89 cycles per shape per lane. The
 RTL asserts in every run that each registered term of a lane's slot end
-equals the term it copies and that no beat of an older burst is due when a
-lane's source stage advances, and the bench checks the 8-cycle result bound
+equals the term it copies, that no beat of an older burst is due when a
+lane's source stage advances and that no shape waits more than two cycles in
+the dispatcher, and the bench checks the 8-cycle result bound
 and, in the one-lane run, that the lane finishes a shape every 24 cycles.
 Sign-off's mutant check on the current RTL catches 27 of 30 mutants (20 of
 20 in control logic). The three survivors change nothing at the ports:

@@ -20,6 +20,8 @@ module mrg_csr #(
   input  logic             rst,
   input  logic             quiet,
   input  logic             shape_waiting,  // a shape waits in the dispatcher for a lane
+  input  logic             shape_ready,    // shp_ready
+  output logic             access_waiting,
   input  logic             scan_en,
   input  logic [LANES-1:0] lane_busy,
   input  logic             shape_accepted,
@@ -137,15 +139,18 @@ module mrg_csr #(
   // CORE HANDSHAKE
   // The synchronizer and the acknowledge level ignore rst_n, so a request is
   // performed once and acknowledged once across a core reset. An access also
-  // waits while a shape waits for a lane, so that shape still copies lambda,
-  // the rates and the history table as they stood when it was accepted.
+  // waits while a shape waits for a lane and while shp_ready is high, so no
+  // shape is accepted in the cycle of the access, and every shape copies
+  // lambda, the rates, the history table and lane_enable as they stood when
+  // it was accepted. The dispatcher drops shp_ready while an access waits.
   mrg_sync request_sync (
     .clk (clk),
     .d   (request_level_q),
     .q   (request_seen)
   );
 
-  assign perform = request_seen && !ack_level_q && !quiet && !shape_waiting;
+  assign access_waiting = request_seen && !ack_level_q;
+  assign perform = access_waiting && !quiet && !shape_waiting && !shape_ready;
 
   always_ff @(posedge clk) begin
     ack_level_q <= request_seen && (ack_level_q || perform);

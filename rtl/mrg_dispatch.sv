@@ -6,6 +6,7 @@ module mrg_dispatch #(
   input  logic             rst,
   input  logic             reset_next,
   input  logic             scan_en,
+  input  logic             access_waiting,   // a register access waits to be performed
 
   // SHAPE PORT
   input  logic             shp_valid,
@@ -99,16 +100,21 @@ module mrg_dispatch #(
   assign shape_data = shape_q;
 
   // SHAPE READY
-  // Ready needs an enabled lane open in this cycle other than one taking the
-  // held shape, and drops for the cycle after each transfer, so shapes enter
-  // at most every other cycle. A lane that shows open still takes a shape two
-  // cycles later, so an accepted shape waits at most one cycle for its lane.
+  // Ready needs an enabled lane that shows open ahead, other than one taking
+  // the held shape, and drops for the cycle after each transfer, so shapes
+  // enter at most every other cycle. Such a lane takes a shape two and three
+  // cycles later. A shape accepted with a history write is handed over one
+  // cycle late, so every accepted shape enters a lane one or two cycles after
+  // its acceptance. Ready also stays low while a register access waits, and
+  // the access is performed only with ready low and no shape held, so
+  // lane_enable never changes between a lane's promise and the hand-off.
   always_ff @(posedge clk) begin
     ready_q <= !reset_next
                && !shape_accepted
                && (!held_q || handoff)
                && !source_held_next
                && !colloc_held_next
+               && !access_waiting
                && |(lane_open_ahead & lane_enable & ~shape_valid);
   end
 
@@ -146,5 +152,9 @@ module mrg_dispatch #(
   assign shape_before_write = held_q && !after_write_q;
   assign shape_before_source = held_q && !after_source_q;
   assign shape_before_colloc = held_q && !after_colloc_q;
+
+  // CHECKS
+  a_handoff: assert property (@(posedge clk) disable iff (rst) held_q && !handoff |=> handoff);
+  a_ready_enabled: assert property (@(posedge clk) disable iff (rst) ready_q |-> lane_enable != '0);
 
 endmodule

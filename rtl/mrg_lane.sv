@@ -144,12 +144,13 @@ module mrg_lane #(
 
   // SLOT CONTROL
   // A shape may also enter an empty list stage in the first cycles of a slot.
-  // The dispatcher registers its ready and holds the shape for a cycle, so it
-  // raises ready on open_ahead, which promises that the lane still takes a
-  // shape two cycles later. In slot cycle 22, with every request sent, only
-  // the list build can hold the slot, and it ends without help from further
-  // down, so the shape can be called for then and enter in slot cycle 0.
-  localparam logic [4:0] ENTRY_CYCLES = 5'd4;
+  // The dispatcher registers its ready and holds the shape for one cycle, or
+  // two when a history write came with it, so it raises ready on open_ahead,
+  // which promises that the lane still takes a shape two and three cycles
+  // later. In slot cycle 22, with every request sent and the list build
+  // done, the slot ends in the next cycle whatever res_ready and the fetch
+  // unit do, so the shape can be called for then and enter in slot cycle 0.
+  localparam logic [4:0] ENTRY_CYCLES = 5'd5;
 
   // A slot that runs over its 24 cycles leaves a debt, and each following
   // slot may then end at 23 cycles until it is paid, so that a lane keeps one
@@ -211,8 +212,8 @@ module mrg_lane #(
   assign open = advance_ok | idle | late_entry;
   assign open_ahead = advance_ok
                     | idle
-                    | (~list_valid & (slot_cycle < ENTRY_CYCLES - 5'd2))
-                    | ((slot_cycle == 5'd22) & template_done & prediction_done & tail_done);
+                    | (~list_valid & (slot_cycle < ENTRY_CYCLES - 5'd3))
+                    | ((slot_cycle == 5'd22) & (~list_valid | (list_done & source_done_q)) & template_done & prediction_done & tail_done);
   assign busy = ~idle | (results_owed != 2'd0) | (credits != CREDITS_FULL) | sorter_busy;
 
   always_ff @(posedge lane_clock) begin

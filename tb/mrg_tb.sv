@@ -1891,6 +1891,61 @@ module mrg_tb;
     wait_shapes_sent(20000);
   endtask
 
+  // CTRL written while shapes are offered back to back, with res_ready low
+  // so that the lanes left enabled soon owe two results. A shape accepted in
+  // the cycle of the write still enters a lane at once, so the source beats
+  // offered after the write and the write that enables every lane again are
+  // taken in time.
+  task automatic churn_lane_enable(int attempts);
+    logic [LANES-1:0] mask;
+    shapes_to_send = 100000;
+    for (int i = 0; i < attempts; i++) begin
+      case (i % 3)
+        0: mask = '0;
+        1: mask = LANES'(1 << random_range(0, LANES - 1));
+        default: mask = LANES'($urandom);
+      endcase
+      ready_mode = "low";
+      wait_cycles(random_range(0, 30));
+      csr_write_wait(ADDR_CTRL, 32'(mask));
+      source_beats_left = 4;
+      wait_cycles(60);
+      ready_mode = "high";
+      csr_write_wait(ADDR_CTRL, 32'((1 << LANES) - 1));
+      wait_cycles(random_range(0, 20));
+    end
+    shapes_to_send = 0;
+    wait_shapes_sent(4000);
+    wait_loads(2000);
+  endtask
+
+  // Decided-motion writes with hist = 1 in every cycle, so that shapes are
+  // often accepted with a history write, first with res_ready held low for
+  // a while and then with a fetch unit slower than the Integration notes
+  // allow. Most writes go to words that recent shapes read, and each must
+  // be taken within 48 cycles.
+  task automatic test_handoff();
+    bring_up(16'h0100, 1023);
+    write_rate_percent = 100;
+    write_hist_percent = 100;
+    write_target_percent = 60;
+    shapes_to_send = 100000;
+    for (int i = 0; i < 40; i++) begin
+      ready_mode = "low";
+      wait_cycles(random_range(60, 100));
+      ready_mode = "high";
+      wait_cycles(random_range(4, 30));
+    end
+    wait_loads(2000);
+    set_fetch(30, 60, 2, 6);
+    ready_mode = "stall";
+    wait_cycles(3000);
+    ready_mode = "high";
+    shapes_to_send = 0;
+    write_rate_percent = 0;
+    wait_shapes_sent(4000);
+  endtask
+
   task automatic test_regs();
     bring_up(16'h0010, 1023);
 
@@ -1988,6 +2043,10 @@ module mrg_tb;
     wait_shapes_sent(400);
     drain(1000);
 
+    // lane_enable changed on shapes accepted in the cycle of the write
+    churn_lane_enable(24);
+    drain(1000);
+
     // one shape at a time takes the lowest enabled lane
     one_at_a_time = 1;
     stream(6, 2000);
@@ -2062,6 +2121,7 @@ module mrg_tb;
       "skew": test_skew();
       "stalls": test_stalls();
       "regs": test_regs();
+      "handoff": test_handoff();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
