@@ -351,7 +351,8 @@ one slot:
 
 Within a slot the template requests of the next shape go first, starting at
 slot cycle 0, and the prediction requests of the current shape follow, timed
-so that the last one leaves in slot cycle 21 when credits allow. A slot lasts
+so that the last one leaves in slot cycle 21 when credits allow, or in slot
+cycle 20 while the lane has a debt. A slot lasts
 at least 24 cycles. When one runs over, the lane counts the cycles as a debt,
 and while the debt lasts a slot may end after 23 cycles, so that the lane
 keeps one shape every 24 cycles on average. All requests of a slot fit in 23
@@ -363,10 +364,10 @@ start only while the lane owes fewer than two results, so a result always has
 room when its beats come back. A new shape enters list build at the start of
 a slot, in the next three cycles while the list stage is still empty, or at
 once into an idle lane. A shape that already waits in the dispatcher when a
-slot of 24 cycles ends enters at the start of the next slot. After a slot
-that ends early on a debt or runs over, it may enter in the next three
-cycles instead, because the lane calls for the next shape early only in slot
-cycle 22 (open_ahead).
+slot of 24 cycles, or of 23 on a debt, ends enters at the start of the next
+slot. After a slot that runs over, it may enter in the next three cycles
+instead, because the lane calls for the next shape early only in slot cycle
+22, or 21 while it has a debt (open_ahead).
 
 With a round trip of at most 16 cycles, the last template beat of a shape
 arrives by cycle 1 of the next slot and its sorted order is ready before that
@@ -407,7 +408,9 @@ Dispatch
 
 The dispatcher accepts a shape only into a lane that can take it, at most one
 shape every two cycles, so lanes start at least two cycles apart. It chooses
-the lowest-numbered enabled lane that can take a shape in that cycle. The
+the lowest-numbered enabled lane that can take a shape in that cycle, except
+that a lane in slot cycle 2 or 3 with an empty list stage goes before the
+others, because its entry window is about to close. The
 shape port's ready is registered, so an accepted shape may wait a few cycles
 in the dispatcher until a lane opens. While
 no lane can take a shape, while a source or collocated load beat waits, or

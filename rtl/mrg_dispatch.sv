@@ -65,6 +65,7 @@ module mrg_dispatch #(
   logic             source_held_next;
   logic             colloc_held_next;
   logic [LANES-1:0] candidates;
+  logic [LANES-1:0] closing;
   logic             history_current;
   logic             handoff;
 
@@ -91,11 +92,14 @@ module mrg_dispatch #(
   // LANE CHOICE
   // The history table stands as it did at acceptance unless a write that came
   // with or before the shape has yet to update it. Later writes wait for the
-  // shape, so the table can be handed over directly.
+  // shape, so the table can be handed over directly. A lane that is open but
+  // no longer open ahead is in the last two cycles of its entry window and
+  // goes first, because it would otherwise go a whole slot without a shape.
   assign history_current = !(after_write_q && write_history_pending);
   assign candidates = lane_open & lane_enable;
   assign handoff = held_q && history_current && |candidates;
-  assign shape_valid = handoff ? lowest_one(candidates) : '0;
+  assign closing = candidates & ~lane_open_ahead;
+  assign shape_valid = handoff ? lowest_one((closing != '0) ? closing : candidates) : '0;
   assign shape_data = shape_q;
 
   // SHAPE READY

@@ -148,7 +148,9 @@ module mrg_lane #(
   // raises ready on open_ahead, which promises that the lane still takes a
   // shape two cycles later. In slot cycle 22, with every request sent, only
   // the list build can hold the slot, and it ends without help from further
-  // down, so the shape can be called for then and enter in slot cycle 0.
+  // down, so the shape can be called for then and enter in slot cycle 0. A
+  // slot that may end on a debt sends its requests a cycle earlier and calls
+  // in slot cycle 21 instead.
   localparam logic [4:0] ENTRY_CYCLES = 5'd4;
 
   // A slot that runs over its 24 cycles leaves a debt, and each following
@@ -212,7 +214,7 @@ module mrg_lane #(
   assign open_ahead = advance_ok
                     | idle
                     | (~list_valid & (slot_cycle < ENTRY_CYCLES - 5'd2))
-                    | ((slot_cycle == 5'd22) & template_done & prediction_done & tail_done);
+                    | (((slot_cycle == 5'd22) | ((slot_cycle == 5'd21) & (slot_debt != '0))) & template_done & prediction_done & tail_done);
   assign busy = ~idle | (results_owed != 2'd0) | (credits != CREDITS_FULL) | sorter_busy;
 
   always_ff @(posedge lane_clock) begin
@@ -543,7 +545,8 @@ module mrg_lane #(
 
   // REQUEST SCHEDULE
   // Prediction requests follow the template requests and are timed so that
-  // the last leaves in slot cycle 21. Each waits for its sorted position.
+  // the last leaves in slot cycle 21, or 20 while a debt lasts. Each waits
+  // for its sorted position.
   logic [3:0] template_next;
   logic [9:0] template_select;
   logic [3:0] prediction_next;
@@ -564,7 +567,7 @@ module mrg_lane #(
   assign prediction_count = (prediction_stage.length > 4'd6) ? 3'd6 : prediction_stage.length[2:0];
   assign prediction_total = {prediction_count, 1'b0};
   assign prediction_done = ~prediction_valid | (prediction_next == prediction_total);
-  assign prediction_due = ({1'b0, slot_cycle} + {2'd0, prediction_total}) >= (6'd22 + {2'd0, prediction_next});
+  assign prediction_due = ({1'b0, slot_cycle} + {2'd0, prediction_total} + {5'd0, slot_debt != '0}) >= (6'd22 + {2'd0, prediction_next});
 
   assign template_issue = template_valid & ~template_done & credit_available & ((template_next != 4'd0) | burst_room);
   assign prediction_issue = prediction_valid & ~prediction_done & template_done & prediction_due & prediction_settled & credit_available & ((prediction_next != 4'd0) | (burst_room & (results_owed != 2'd2))) & (prediction_next[0] | candidate_room);

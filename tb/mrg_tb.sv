@@ -9,6 +9,7 @@ module mrg_tb;
   localparam int UNCERTAIN_WINDOW = 64;
   localparam int IDLE_MARGIN = 8;
   localparam int RUN_LATENCY = 2;        // shape port register and request flop
+  localparam int DEBT_LIMIT = 7;         // cycles a lane may be behind its slots
 
   // RUN SETTINGS
   string test_name;
@@ -201,6 +202,9 @@ module mrg_tb;
   int last_channel_busy [LANES];
   int lane_shapes [LANES];
   shape_record lane_history [QUEUE_LANES][$];
+  int lane_starts [LANES];               // first requests of shapes in the measured window
+  int lane_first_start [LANES];
+  int lane_last_start [LANES];
 
   // result port
   int last_ready_low;
@@ -723,6 +727,10 @@ module mrg_tb;
             owner.alive[0] = 1;
           end
           check_slot_spacing(owner, l);
+          if (lane_starts[l] == 0)
+            lane_first_start[l] = cycle;
+          lane_last_start[l] = cycle;
+          lane_starts[l]++;
           check_waiting_entry(owner, l);
           if (owner.expect_lane >= 0 && owner.expect_lane != l)
             fail($sformatf("shape tag %02h went to lane %0d while every lane was idle; lowest enabled is %0d",
@@ -1573,6 +1581,34 @@ module mrg_tb;
       fail($sformatf("%s: %0.2f lane cycles per shape, more than %0.0f", label, value, bound));
   endtask
 
+  // Each lane on its own, from the first request of its first shape in the
+  // window to that of its last. A lane may end the window with a debt, so it
+  // fails only when it is more than DEBT_LIMIT cycles behind.
+  task automatic measured_lanes(int count, int settle, string label);
+    int first;
+    first = stream_first_cycle.size() + settle;
+    shapes_to_send = count;
+    while (stream_first_cycle.size() <= first)
+      wait_cycles(1);
+    wait_cycles(2 * SLOT);
+    for (int l = 0; l < LANES; l++)
+      lane_starts[l] = 0;
+    wait_shapes_sent(count * 40);
+    for (int l = 0; l < LANES; l++) begin
+      int behind;
+      if (lane_starts[l] < 2) begin
+        fail($sformatf("%s: lane %0d started %0d shapes", label, l, lane_starts[l]));
+        continue;
+      end
+      behind = lane_last_start[l] - lane_first_start[l] - SLOT * (lane_starts[l] - 1);
+      $display("%s: lane %0d %0d shapes, %0.3f cycles per shape, %0d cycles behind", label, l, lane_starts[l] - 1,
+               real'(lane_last_start[l] - lane_first_start[l]) / real'(lane_starts[l] - 1), behind);
+      if (behind > DEBT_LIMIT)
+        fail($sformatf("%s: lane %0d is %0d cycles behind one shape every %0d cycles, more than %0d", label, l, behind,
+                       SLOT, DEBT_LIMIT));
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     bring_up(16'(random_range(16, 1024)), 1023);
@@ -1891,6 +1927,18 @@ module mrg_tb;
     wait_shapes_sent(20000);
   endtask
 
+  // Full lists with a write offered in every cycle, mostly to words that
+  // recent shapes read, so that list builds lose reads to writes
+  task automatic test_lane_rate();
+    set_fetch(16, 16, 14, 14);
+    bring_up(16'h0100, 1023);
+    shape_style = "full";
+    write_rate_percent = 100;
+    write_hist_percent = 0;
+    write_target_percent = 90;
+    measured_lanes(600, 24, "lane rate");
+  endtask
+
   task automatic test_regs();
     bring_up(16'h0010, 1023);
 
@@ -2062,6 +2110,7 @@ module mrg_tb;
       "skew": test_skew();
       "stalls": test_stalls();
       "regs": test_regs();
+      "lane_rate": test_lane_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -277,6 +277,8 @@ package mrg_tb_pkg;
         left_ok = chance(50);
         above_ok = chance(50);
         max_field = chance(80) ? 4'(range(1, 4)) : 4'(range(0, 15));
+      end else if (style == "full") begin
+        max_field = 4'd10;
       end else if (style == "corner") begin
         x = 0;
         y = 0;

@@ -55,7 +55,7 @@ power-table:
 # The bench at the largest lane count, which the sign-off bench (the RTL's default of three) never
 # builds. Each entry is one run's plusargs.
 LANES_BENCH_DIR ?= build/bench_lanes5
-LANES_BENCH_RUNS ?= "+test=workload +seed=21" "+test=stalls +seed=22"
+LANES_BENCH_RUNS ?= "+test=workload +seed=21" "+test=stalls +seed=22" "+test=lane_rate +seed=4"
 
 .PHONY: bench-lanes
 bench-lanes:
