@@ -150,6 +150,8 @@ module mrg_lane #(
   // later. In slot cycle 22, with every request sent and the list build
   // done, the slot ends in the next cycle whatever res_ready and the fetch
   // unit do, so the shape can be called for then and enter in slot cycle 0.
+  // A slot that may end on a debt sends its requests a cycle earlier and
+  // calls in slot cycle 21 instead.
   localparam logic [4:0] ENTRY_CYCLES = 5'd5;
 
   // A slot that runs over its 24 cycles leaves a debt, and each following
@@ -213,7 +215,8 @@ module mrg_lane #(
   assign open_ahead = advance_ok
                     | idle
                     | (~list_valid & (slot_cycle < ENTRY_CYCLES - 5'd3))
-                    | ((slot_cycle == 5'd22) & (~list_valid | (list_done & source_done_q)) & template_done & prediction_done & tail_done);
+                    | (((slot_cycle == 5'd22) | ((slot_cycle == 5'd21) & (slot_debt != '0)))
+                       & (~list_valid | (list_done & source_done_q)) & template_done & prediction_done & tail_done);
   assign busy = ~idle | (results_owed != 2'd0) | (credits != CREDITS_FULL) | sorter_busy;
 
   always_ff @(posedge lane_clock) begin
@@ -544,7 +547,8 @@ module mrg_lane #(
 
   // REQUEST SCHEDULE
   // Prediction requests follow the template requests and are timed so that
-  // the last leaves in slot cycle 21. Each waits for its sorted position.
+  // the last leaves in slot cycle 21, or 20 while a debt lasts. Each waits
+  // for its sorted position.
   logic [3:0] template_next;
   logic [9:0] template_select;
   logic [3:0] prediction_next;
@@ -565,7 +569,7 @@ module mrg_lane #(
   assign prediction_count = (prediction_stage.length > 4'd6) ? 3'd6 : prediction_stage.length[2:0];
   assign prediction_total = {prediction_count, 1'b0};
   assign prediction_done = ~prediction_valid | (prediction_next == prediction_total);
-  assign prediction_due = ({1'b0, slot_cycle} + {2'd0, prediction_total}) >= (6'd22 + {2'd0, prediction_next});
+  assign prediction_due = ({1'b0, slot_cycle} + {2'd0, prediction_total} + {5'd0, slot_debt != '0}) >= (6'd22 + {2'd0, prediction_next});
 
   assign template_issue = template_valid & ~template_done & credit_available & ((template_next != 4'd0) | burst_room);
   assign prediction_issue = prediction_valid & ~prediction_done & template_done & prediction_due & prediction_settled & credit_available & ((prediction_next != 4'd0) | (burst_room & (results_owed != 2'd2))) & (prediction_next[0] | candidate_room);
