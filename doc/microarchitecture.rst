@@ -95,7 +95,6 @@ port                  dir    width    meaning
 ``shape_rates``       in     120      ``RATE`` 0 to 9 at acceptance, index 0 in 11:0
 ``shape_hist``        in     510      history entries 0 to 5 (85 bits each, entry 0 lowest)
 ``shape_hist_valid``  in     6        valid bit of each history entry
-``mo_hold``           in     1        do not request motion reads in this cycle
 ``src_hold``          in     1        do not request source reads in this cycle
 ``col_hold``          in     1        do not request collocated reads in this cycle
 ``mo_pend``           out    9        motion reads still to be made by the list build

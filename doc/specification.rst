@@ -450,8 +450,9 @@ earlier. The block keeps this as follows:
 - A decided-motion write is applied in the cycle after it is accepted, unless
   a shape accepted earlier still has to read the same address. It then waits
   until that read is done. ``mw_ready`` is low while a write waits.
-- A shape accepted with a write still waiting does not read the motion banks
-  until that write is applied. Dispatch goes on while writes wait.
+- A shape accepted with a write still waiting does not read the write's
+  address until that write is applied, and reads its other motion words
+  meanwhile. Dispatch goes on while writes wait.
 - A source or collocated load beat is applied once no shape accepted earlier
   still has to read that store. While a load beat waits, no shape is accepted,
   and a shape accepted in the same cycle does not read that store until the

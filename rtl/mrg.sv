@@ -334,7 +334,6 @@ module mrg #(
       .shape_rates      (rates),
       .shape_hist       (history),
       .shape_hist_valid (history_valid),
-      .mo_hold          (mo_hold[lane]),
       .src_hold         (src_hold[lane]),
       .col_hold         (col_hold[lane]),
       .mo_pend          (mo_pend[lane*9 +: 9]),

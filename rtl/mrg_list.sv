@@ -13,7 +13,6 @@ module mrg_list (
   input  logic [509:0]     history,
   input  logic [5:0]       history_valid,
 
-  input  logic             mo_hold,
   output logic             mo_req,
   output logic [9:0]       mo_addr,
   input  logic             mo_gnt,
@@ -204,7 +203,7 @@ module mrg_list (
   logic       motion_flight;
 
   assign first_pending = pending & (~pending + 9'd1);
-  assign mo_req = (pending != '0) & ~mo_hold;
+  assign mo_req = pending != '0;
   assign motion_granted = mo_req & mo_gnt;
   assign mo_pend = pending;
   assign mo_pend_addr = address;

@@ -78,6 +78,7 @@ module mrg_motion #(
   logic [LANES-1:0]                 delivered;
   logic [LANES-1:0][127:0]          lane_rdata;
   logic [LANES-1:0]                 request;
+  logic [LANES-1:0]                 held_back;
   logic [LANES-1:0]                 grant;
   logic [7:0]                       word;
 
@@ -145,12 +146,25 @@ module mrg_motion #(
   assign write_apply = write_late;
 
   // BANK ARBITER
+  // A lane that holds for the write reads its other words meanwhile, so its
+  // list build is not held up behind the write. Its next read waits while it
+  // is the write's word, or while the registered compare is not yet valid.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [READS-1:0] lane_pending;
+      logic [READS-1:0] next_read;
+      lane_pending = mo_pend[lane*READS +: READS];
+      next_read = lane_pending & (~lane_pending + READS'(1));
+      held_back[lane] = mo_hold[lane] && (first_q || renewed_q[lane] || (next_read & hit_q[lane*READS +: READS]) != '0);
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       write_here[bank] = write_apply && write_q[137:136] == 2'(bank);
       bank_blocked[bank] = write_late && write_q[137:136] == 2'(bank);
       for (int lane = 0; lane < LANES; lane++) begin
-        request[lane] = mo_req[lane] && !mo_hold[lane] && read_bank[lane] == 2'(bank);
+        request[lane] = mo_req[lane] && !held_back[lane] && read_bank[lane] == 2'(bank);
       end
       bank_request[bank] = request;
     end
