@@ -360,8 +360,8 @@ one slot:
 Within a slot the template requests of the next shape go first, starting at
 slot cycle 0, and the prediction requests of the current shape follow, timed
 so that the last one leaves in slot cycle 21 when credits allow, or in slot
-cycle 20 while the lane has a debt. A slot lasts
-at least 24 cycles. When one runs over, the lane counts the cycles as a debt,
+cycle 20 while the lane has a debt. A slot lasts at least 24 cycles. When
+one runs over, the lane counts the cycles as a debt,
 and while the debt lasts a slot may end after 23 cycles, so that the lane
 keeps one shape every 24 cycles on average. The debt counts at most 7
 cycles. All requests of a slot fit in 23 cycles. It ends once the list build
@@ -422,8 +422,9 @@ The dispatcher accepts a shape only into a lane that can take it, at most one
 shape every two cycles, so lanes start at least two cycles apart. It chooses
 the lowest-numbered enabled lane that can take a shape in that cycle, except
 that a lane in slot cycles 2 to 4 with an empty list stage goes before the
-others, because its entry window is about to close. The shape port's ready is registered, so it rises only for an enabled lane that
-will still take a shape two and three cycles later. An accepted shape enters
+others, because its entry window is about to close. The shape port's ready
+is registered, so it rises only for an enabled lane that will still take a
+shape two and three cycles later. An accepted shape enters
 a lane in the cycle after its acceptance, or in the second cycle after it
 when a decided-motion write with ``hist`` = 1 comes with it, whatever
 ``res_ready``, the fetch unit and the register port do. While no lane can
