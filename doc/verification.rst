@@ -4,32 +4,70 @@ Verification
 The bench passes 16 of 16 items with 23.89 cycles per shape per lane. The
 RTL asserts in every run that each registered term of a lane's slot end
 equals the term it copies, that no beat of an older burst is due when a
-lane's source stage advances and that no shape waits more than two cycles in
-the dispatcher, and the bench checks the 8-cycle result bound
-and, in the one-lane run, that the lane finishes a shape every 24 cycles.
-Sign-off's mutant check on the current RTL catches 27 of 30 mutants (20 of
-20 in control logic). The three survivors change nothing at the ports:
+lane's source stage advances, that no shape waits more than two cycles in
+the dispatcher and that ``shp_ready`` is never high with every lane
+disabled. The bench checks the 8-cycle result bound and, in the one-lane
+run, that the lane finishes a shape every 24 cycles. Besides its random
+traffic it drives these directed cases:
 
+- ``test=regs`` writes ``CTRL`` with no lane, one lane or a random set of
+  lanes enabled while shapes are offered back to back, ``res_ready`` is low
+  and source beats wait, then enables every lane again. Every beat must be
+  taken within 48 cycles and every access acknowledged.
+- ``test=rst_core`` ends with one-cycle core resets, eight of them 1 to 8
+  cycles after a shape's last prediction beat and four at random, and fails
+  on any result of a shape that was in flight at the reset.
+- ``test=short_lists`` starts with shapes whose only candidate is the
+  collocated one, with compressed components of exponents 0, 1, 9, 12, 13,
+  14 and 15, and compares the template request and the result entry with
+  fixed values (0x243 gives a request ``mvx`` of 560 and motion 8960).
+
+The same bench also runs with five lanes (``make bench-lanes``, in
+``make ci``), which sign-off's bench never builds, in five runs:
+``workload`` and ``stalls``, ``handoff`` (decided-motion writes with
+``hist`` = 1 in every cycle, with ``res_ready`` held low for spells and then
+with round trips of 30 to 60 cycles, seeds 23 and 30) and ``lane_rate``
+(ten-candidate shapes back to back, round trip 16, credits after 14, a write
+offered in every cycle with 90% of them to words that recent shapes read,
+seed 4). ``lane_rate`` measures every lane on its own over 600 shapes and
+fails when a lane is more than 7 cycles, the debt limit, behind one shape
+every 24 cycles. The count runs from each shape's first request, which the
+credits can move by a cycle, so the bound is not exact: seed 3, which is
+not in the list, reads lane 2 8 cycles behind over 600 shapes and 7 over
+2,000.
+
+Sign-off's mutant check on the current RTL catches 27 of 30 mutants and 19
+of 20 in control logic. The four survivors change nothing at the ports:
+
+- ``|lane_taken`` stuck at 1 in the enable of the motion banks' clock gate,
+  which then opens in every cycle. Read from the RTL (not simulated), the
+  registers behind that gate load the
+  values they already hold whenever the gate would have been closed, or
+  values that are read only after the gate has opened again (the address
+  compare and the last cycle's lane choice), so only the clock power
+  changes. Sign-off's proof did not decide it in its time, and no
+  port-level test can tell it apart.
 - bit 99 of a decided-motion word as written to a bank, which no read path
   passes on (the lanes take bits 84:0);
 - a reset bit of the collocated bank's arbitration order, which matters only
   when two lanes ask in the same cycle, and lanes start at least two cycles
   apart;
 - the reset value of lane 1's slot debt (bit 2 set, so the lane leaves reset
-  owing four cycles). The debt is read only while a slot runs, at slot cycle
-  22 and when a busy lane advances past cycle 23. Reset leaves the slot count
+  owing four cycles). The debt is read only while the lane holds a shape (the
+  slot end at cycle 22, the early call at cycle 21, the request timing and
+  the advance past cycle 23). Reset leaves the slot count
   at 31 until the lane's first advance, and an idle lane leaves idle only
   through an advance, which loads a debt of zero, so the reset value is
   overwritten in the cycle the first shape enters, before it is read.
-  Sign-off's proof of this mutant timed out after the cost path change; the
-  debt logic is the same as in the RTL on which that proof passed.
+  Sign-off's proof of this mutant times out.
 
-For the first two, a copy of the RTL with the mutation gave port traces
+For the second and third, a copy of the RTL with the mutation gave port traces
 equal to the unmutated design's in all twelve runs (commit a7faab4; the RTL
-of those places has not changed since). For the third, a copy with the
+of those places has not changed since). For the fourth, a copy with the
 mutation, and one with every lane's debt reset to 7, gave port traces and
 bench output equal to the unmutated design's in all twelve runs and in four
-further sets of the twelve with other seeds (commit bef42e6); with the clear
+further sets of the twelve with other seeds (commit bef42e6, before the
+debt took part in the request timing and the early call); with the clear
 on idle entry also removed, ten of the twelve runs fail the bench's slot
 check. A survivor of the frozen RTL, a bit of the lane's early call for a
 shape, is now caught by a check in ``test=regs`` that a shape waiting for a
