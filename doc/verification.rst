@@ -4,8 +4,9 @@ Verification
 The bench passes 16 of 16 items with 23.89 cycles per shape per lane. The
 RTL asserts in every run that each registered term of a lane's slot end
 equals the term it copies, that no beat of an older burst is due when a
-lane's source stage advances, that no shape waits more than two cycles in
-the dispatcher and that ``shp_ready`` is never high with every lane
+lane's source stage advances, that the lanes that the dispatcher serves
+first are exactly those open and no longer open ahead, that no shape waits
+more than two cycles in the dispatcher and that ``shp_ready`` is never high with every lane
 disabled. The bench checks the 8-cycle result bound and, in the one-lane
 run, that the lane finishes a shape every 24 cycles. Besides its random
 traffic it drives these directed cases:

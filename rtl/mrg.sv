@@ -85,6 +85,7 @@ module mrg #(
 
   logic [LANES-1:0]       lane_open;
   logic [LANES-1:0]       lane_open_ahead;
+  logic [LANES-1:0]       lane_closing;
   logic [LANES-1:0]       lane_busy;
   logic [LANES-1:0]       shape_valid;
   logic [63:0]            shape_data;
@@ -185,6 +186,7 @@ module mrg #(
     .lane_enable           (lane_enable),
     .lane_open             (lane_open),
     .lane_open_ahead       (lane_open_ahead),
+    .lane_closing          (lane_closing),
     .shape_valid           (shape_valid),
     .shape_data            (shape_data),
     .mo_hold               (mo_hold),
@@ -327,6 +329,7 @@ module mrg #(
       .quiet            (quiet),
       .open             (lane_open[lane]),
       .open_ahead       (lane_open_ahead[lane]),
+      .entry_closing    (lane_closing[lane]),
       .shape_valid      (shape_valid[lane]),
       .shape_held       (shape_waiting),
       .shape_data       (shape_data),

@@ -19,6 +19,7 @@ module mrg_dispatch #(
   input  logic [LANES-1:0] lane_enable,
   input  logic [LANES-1:0] lane_open,
   input  logic [LANES-1:0] lane_open_ahead,
+  input  logic [LANES-1:0] lane_closing,     // open, no longer open ahead
   output logic [LANES-1:0] shape_valid,
   output logic [63:0]      shape_data,
   output logic [LANES-1:0] mo_hold,
@@ -99,7 +100,7 @@ module mrg_dispatch #(
   assign history_current = !(after_write_q && write_history_pending);
   assign candidates = lane_open & lane_enable;
   assign handoff = held_q && history_current && |candidates;
-  assign closing = candidates & ~lane_open_ahead;
+  assign closing = candidates & lane_closing;
   assign shape_valid = handoff ? lowest_one((closing != '0) ? closing : candidates) : '0;
   assign shape_data = shape_q;
 
@@ -159,6 +160,7 @@ module mrg_dispatch #(
 
   // CHECKS
   a_handoff: assert property (@(posedge clk) disable iff (rst) held_q && !handoff |=> handoff);
+  a_closing: assert property (@(posedge clk) disable iff (rst) closing == (candidates & ~lane_open_ahead));
   a_ready_enabled: assert property (@(posedge clk) disable iff (rst) ready_q |-> lane_enable != '0);
 
 endmodule

@@ -11,6 +11,7 @@ module mrg_lane #(
   input  logic         quiet,
   output logic         open,
   output logic         open_ahead,
+  output logic         entry_closing,
   input  logic         shape_valid,
   input  logic         shape_held,     // the dispatcher holds a shape for some lane
   // verilator lint_off UNUSEDSIGNAL
@@ -216,6 +217,9 @@ module mrg_lane #(
                     | (~list_valid & (slot_cycle < ENTRY_CYCLES - 5'd3))
                     | (((slot_cycle == 5'd22) | ((slot_cycle == 5'd21) & (slot_debt != '0)))
                        & (~list_valid | (list_done & source_done_q)) & template_done & prediction_done & tail_done);
+  // Open but no longer open ahead, from registers alone, so that the
+  // dispatcher's lane choice stays off the slot-end terms
+  assign entry_closing = ~list_valid & ~idle & (slot_cycle >= 5'd2) & (slot_cycle < ENTRY_CYCLES);
   assign busy = ~idle | (results_owed != 2'd0) | (credits != CREDITS_FULL) | sorter_busy;
 
   always_ff @(posedge lane_clock) begin
