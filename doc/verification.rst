@@ -37,42 +37,29 @@ credits can move by a cycle, so the bound is not exact: seed 3, which is
 not in the list, reads lane 2 8 cycles behind over 600 shapes and 7 over
 2,000.
 
-Sign-off's mutant check on the current RTL catches 27 of 30 mutants and 19
-of 20 in control logic. The four survivors change nothing at the ports:
+Sign-off's mutant check on the current RTL catches 28 of 30 mutants and 19
+of 20 in control logic. The survivors change nothing at the ports:
 
 - ``|lane_taken`` stuck at 1 in the enable of the motion banks' clock gate,
   which then opens in every cycle. Read from the RTL (not simulated), the
-  registers behind that gate load the
-  values they already hold whenever the gate would have been closed, or
-  values that are read only after the gate has opened again (the address
-  compare and the last cycle's lane choice), so only the clock power
-  changes. Sign-off's proof did not decide it in its time, and no
-  port-level test can tell it apart.
-- bit 99 of a decided-motion word as written to a bank, which no read path
-  passes on (the lanes take bits 84:0);
-- a reset bit of the collocated bank's arbitration order, which matters only
+  registers behind that gate load the values they already hold whenever the
+  gate would have been closed, or values that are read only after the gate
+  has opened again (the address compare and the last cycle's lane choice),
+  so only the clock power changes. Sign-off's proof did not decide it in its
+  time, and no port-level test can tell it apart.
+- Bit 99 of a decided-motion word as written to a bank, which no read path
+  passes on (the lanes take bits 84:0).
+- A reset bit of the collocated bank's arbitration order, which matters only
   when two lanes ask in the same cycle, and lanes start at least two cycles
-  apart;
-- the reset value of lane 1's slot debt (bit 2 set, so the lane leaves reset
-  owing four cycles). The debt is read only while the lane holds a shape (the
-  slot end at cycle 22, the early call at cycle 21, the request timing and
-  the advance past cycle 23). Reset leaves the slot count
-  at 31 until the lane's first advance, and an idle lane leaves idle only
-  through an advance, which loads a debt of zero, so the reset value is
-  overwritten in the cycle the first shape enters, before it is read.
-  Sign-off's proof of this mutant times out.
+  apart.
 
-For the second and third, a copy of the RTL with the mutation gave port traces
-equal to the unmutated design's in all twelve runs (commit a7faab4; the RTL
-of those places has not changed since). For the fourth, a copy with the
-mutation, and one with every lane's debt reset to 7, gave port traces and
-bench output equal to the unmutated design's in all twelve runs and in four
-further sets of the twelve with other seeds (commit bef42e6, before the
-debt took part in the request timing and the early call); with the clear
-on idle entry also removed, ten of the twelve runs fail the bench's slot
-check. A survivor of the frozen RTL, a bit of the lane's early call for a
-shape, is now caught by a check in ``test=regs`` that a shape waiting for a
-busy lane enters at the start of the lane's next slot.
+For the last two, a copy of the RTL with the mutation gave port traces equal
+to the unmutated design's in all twelve runs (commit a7faab4; the RTL of
+those places has not changed since). The reset value of lane 1's slot debt,
+a survivor on earlier RTL, is caught in this draw. A survivor of the frozen
+RTL, a bit of the lane's early call for a shape, is caught by a check in
+``test=regs`` that a shape waiting for a busy lane enters at the start of the
+lane's next slot.
 
 The four-state reset run on the final netlist first failed: synthesis merged
 the reset of each lane's shape parity flop into a multiplexer on the flop's
