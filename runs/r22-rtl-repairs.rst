@@ -1,0 +1,86 @@
+Run 22: RTL repairs and the scan enable in shift mode
+====================================================
+
+Run 22 builds from synthesis with the RTL of commit 303605e, which repairs
+four defects of the RTL of run 20 and a lane-rate loss at five lanes, and
+with shift constraints that time ``scan_en``. Run 21 (the restitch fix on
+run 20's placement) was stopped during its repair at global route and left
+no routed block.
+
+RTL changes
+-----------
+
+Each case below failed in simulation of run 20's RTL (commit 0a3d79b) with
+the bench of its own change, and passes now. With the whole new bench every
+run fails on run 20's RTL, on the collocated decode alone.
+
+=========================== ============================================= ==========================================
+defect                      cause and change                              test, and what run 20's RTL gave
+=========================== ============================================= ==========================================
+an accepted shape could     ``shp_ready`` was registered from the lanes'  ``test=regs`` (``CTRL`` churn with
+wait without bound          promise of the cycle before. A ``CTRL``       ``res_ready`` low): "decided-motion write
+                            write in the acceptance cycle, or a history   to 095 not accepted within 48 cycles".
+                            write that delayed the hand-off past the      ``test=handoff`` at five lanes, seeds 23
+                            entry window, let the promise lapse. Now a    and 30: a write not accepted within 48
+                            register access waits for ``shp_ready`` low   cycles
+                            and no shape held, ``shp_ready`` stays low
+                            while an access waits, and the entry window
+                            is one cycle longer. A shape enters a lane
+                            one or two cycles after acceptance
+                            (asserted in the RTL).
+a one-cycle core reset let  the result unit sent in the one cycle in      ``test=rst_core`` with one-cycle resets:
+a result out                which its reset copy was high and             "result of a shape ended by the core
+                            ``reset_next`` had fallen; its own reset      reset: tag 2e beat 0" at E1+3
+                            now stops a send. No other unit acts in
+                            that cycle.
+collocated motion decoded   ``m << min(e, 12)`` in the list builder, the  ``test=short_lists``, directed entries:
+as ``m << e``               model and the Specification; now ``m`` for    "collocated template request mvx=96
+                            ``e`` = 0, else ``(m XOR 32) << (e - 1)``     mvy=-96, expected 560 and -560"
+                            with ``m`` sign-extended, clipped to 18 bits
+lanes 3 and 4 below one     a debt slot called for its next shape too     ``test=lane_rate`` at five lanes, seed 4:
+shape every 24 cycles at    late, the lowest lane won every collision     "lane 4 is 52 cycles behind one shape
+five lanes                  in the dispatcher, and a shape that came      every 24 cycles, more than 7"
+                            with a waiting write held every motion read
+                            of its list build. Now a debt slot times its
+                            requests a cycle earlier and calls in slot
+                            cycle 21, a lane whose entry window closes
+                            goes first, and such a shape waits only for
+                            the write's own word
+=========================== ============================================= ==========================================
+
+Over 3,000 shapes at five lanes (``lane_rate``, seed 4) the lanes now run
+24.000, 24.000, 24.000, 23.995 and 24.003 cycles per shape, and over 3,000
+shapes at four lanes 24.000 to 23.996. The three-lane workload figure stays
+at 23.89. Sign-off's bench passes 16 of 16 items, coverage passes, and the
+mutant check on commit 303605e catches 28 of 30 and 19 of 20 in control
+logic (the survivors are in the Verification note).
+
+Shift mode no longer holds ``scan_en`` at 1, so the net from the port to
+every scan enable and clock gate test pin is timed against the 10 ns clock
+with 4 ns outside. ``flow/scan_enable.tcl`` reports that slack and fails
+when a pin has no timed path or a slack is negative. With the earlier shift
+constraints it fails (no timed path at either corner), and with the new
+ones it passes (26,869 of 26,869 pins, setup 4,186.1 ps and hold 3.7 ps),
+both on a placed probe of run 20's RTL with placement parasitics and ideal
+clocks. Sign-off's early run on that probe passes with the new file (9
+exceptions, 136,690 timed endpoints).
+
+First try
+---------
+
+The first try (commit 76f789b) was stopped after placement, which read
+-35.4 ps and -4.36 ns against -63.6 ps and -0.27 ns on run 20, with the
+failing endpoints on the lanes' copies of the history table:
+
+::
+
+    g_lane[2].lane_unit.prediction_stage[1468]_reg/QN   73.6
+    ... prediction_done, open_ahead, lane choice ...
+    place8073/Y (BUFx3_ASAP7_75t_L), fanout 25         850.5
+    g_lane[2].lane_unit.builder.history_store[475]_reg/D 925.4   slack -35.4
+
+The dispatcher's choice of the closing lane read ``open_ahead``, which holds
+the unregistered slot-end terms, and that choice feeds the list start and
+its 510-bit history copy. Each lane now gives ``entry_closing`` from its
+registers alone, which the dispatcher asserts to equal ``open`` and not
+``open_ahead`` in every cycle.

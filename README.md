@@ -134,7 +134,9 @@ signed off.
 ## Test
 
 `make ci` (what `.ci/run` calls) runs `signoff run signoff/mrg.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement (which fails
+lock,design,bench,coverage,mutants`, the same bench built with five lanes
+(`make bench-lanes`, five runs, which sign-off's three-lane bench never
+builds), the flow through placement (which fails
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan check. The bench, the mutant survivors
@@ -147,9 +149,9 @@ and the netlist runs are described in the Verification note
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model, a package that the bench uses as its scoreboard |
-| `tb/` | self-checking top-level bench, twelve runs |
+| `tb/` | self-checking top-level bench, twelve runs for sign-off and five more at five lanes |
 | `flow/` | Tcl flow by stage; the block's settings, floorplan, clock tree, balance, ECO edits and constraints by mode in `flow/mrg/` |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `tests/` | own checks: scan shift, four-state reset run, power by load case, gating and Vt shares, hand-off views |
+| `tests/` | own checks: the five-lane bench runner, scan shift, four-state reset run, power by load case, gating and Vt shares, hand-off views, and the scan enable's shift timing (`flow/scan_enable.tcl`) |
 | `doc/` | specification, interface, microarchitecture, integration notes, floorplan, constraints, power table, design review, verification |
 | `runs/` | the runs table, a record of each run that decided something, the layout pictures |
