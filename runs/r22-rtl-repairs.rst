@@ -84,3 +84,32 @@ the unregistered slot-end terms, and that choice feeds the list start and
 its 510-bit history copy. Each lane now gives ``entry_closing`` from its
 registers alone, which the dispatcher asserts to equal ``open`` and not
 ``open_ahead`` in every cycle.
+
+Stage by stage
+--------------
+
+SS, functional mode; placement parasitics up to the tree stage, the
+router's after it; 12 threads, ``make THREADS=12 gds views`` from an empty
+build folder:
+
+=============================== ============ ============ =========== ========== ========
+stage                           WNS (ps)     TNS (ns)     hold (ps)   area (um2) minutes
+=============================== ============ ============ =========== ========== ========
+synthesis (137,212 cells)       n/a          n/a          n/a         27,032     2
+placement                       -54.0        -0.17        not run     29,840     23
+tree stage                      -13.6        -0.03        -0.5        31,288     13
+global route, before balance    -189.9       -48.2        -82.4       31,288     9
+balance, 130 buffers            -275.1       -79.3        -152.6      n/a
+repair on the router's figures  -104.3       -2.60        -31.1       31,863     39
+=============================== ============ ============ =========== ========== ========
+
+Placement and the tree stage read better than run 20 (-63.6 and -34.5 ps).
+The balance left a late skew of 234.5 ps (run 20: 191.0 ps) and cost setup
+at global route. Global routing has no overflow. Inside the repair the
+second setup pass ended at -25.5 ps, and the final incremental route took
+the worst paths, the lanes' history copies of lane 0
+(``builder.history_store``), back to -104.3 ps, as on run 20. Hold read
+-31.1 ps against -68.2 on run 20.
+
+The first detailed-route pass left 53,060 violations (run 20: 53,089),
+against the target of about 5,000.

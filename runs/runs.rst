@@ -23,6 +23,10 @@ latency balance run again at global route and setup and hold repaired there
 Run 20 is that RTL with the reset tree's last stage copied per unit, on the
 outline fixed at RTL freeze, with the useful skew at clock gates in the
 repair at global route, built by one ``make signoff`` on 14 threads.
+Run 21 (the restitch fix on run 20's placement) was stopped in its repair
+and left no row. Run 22 is the RTL of commit 303605e (the dispatch, reset,
+collocated decode and lane rate repairs) with the same flow, built from
+synthesis on 12 threads.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -76,4 +80,7 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 20  tree      3      -34.5      -1.7       -1.2      n/a        n/a    30,861       Run 20
 20  global    3      -116.1     -5.8       -68.2     0          n/a    31,725       Run 20
 20  detail    3      -87.5      -6.3       -64.4     0          0      31,725       Run 20
+22  place     3      -54.0      -0.2       not run   n/a        n/a    29,840       Run 22
+22  tree      3      -13.6      -0.0       -0.5      n/a        n/a    31,288       Run 22
+22  global    3      -104.3     -2.6       -31.1     0          n/a    31,863       Run 22
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================
