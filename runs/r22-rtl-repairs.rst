@@ -111,5 +111,48 @@ the worst paths, the lanes' history copies of lane 0
 (``builder.history_store``), back to -104.3 ps, as on run 20. Hold read
 -31.1 ps against -68.2 on run 20.
 
-The first detailed-route pass left 53,060 violations (run 20: 53,089),
-against the target of about 5,000.
+Detailed routing and extraction
+-------------------------------
+
+The detailed route is clean after 21 passes in 1 h 34 min (target: 90
+minutes), the first leaving 53,060 violations against a target of about
+5,000 (run 20: 53,089, clean after nine passes in 73 minutes). From the
+fifth pass on, one to three violations (a cut spacing on V3, a metal
+spacing on M2, a short on M3) moved about for sixteen passes:
+
+::
+
+    53060 8234 5752 327 42 9 2 2 2 2 1 1 1 1 1 3 2 1 1 1 0
+
+The finishing stage's extraction, SS, functional mode:
+
+================================ =============== ===============
+figure                           run 22          run 20
+================================ =============== ===============
+setup WNS                        -103.3 ps       -87.5 ps
+setup TNS                        -6.57 ns        -6.33 ns
+hold WNS                         -29.6 ps        -64.4 ps
+``clk`` late skew                142.1 ps        185.8 ps
+``clk`` late insertion           451.6-593.7 ps  482.5-668.3 ps
+hold cells (``HB*``)             11,205          11,974
+standard-cell area               31,863 um2      31,725 um2
+================================ =============== ===============
+
+The worst setup endpoints are lane 0's history copies
+(``builder.history_store[329]``, -103.3 ps), whose list-start clock gate
+leaf arrives late. Own checks on the final database:
+
+- ``make check-scan-enable``: 26,869 of 26,869 scan enable pins timed in
+  shift mode, setup 3,891.8 ps at SS and hold 14.6 ps at FF, pass.
+- The floorplan check fails on utilisation alone, 58.92% against 53% + 4
+  (run 20: 58.66%). The 16 chains run from port to port and hold all
+  26,672 scan flops.
+
+Not run
+-------
+
+Sign-off's checks did not run on run 22 (a whole sign-off takes about
+1 h 45 min, and the build ended with too little of the session left), nor
+did the own scan shift, four-state, power and gating checks, the power table
+or the hand-off views. The function of the final netlist (equivalence and
+gate-level runs) is therefore not yet checked on this layout.

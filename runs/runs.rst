@@ -83,4 +83,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 22  place     3      -54.0      -0.2       not run   n/a        n/a    29,840       Run 22
 22  tree      3      -13.6      -0.0       -0.5      n/a        n/a    31,288       Run 22
 22  global    3      -104.3     -2.6       -31.1     0          n/a    31,863       Run 22
+22  detail    3      -103.3     -6.6       -29.6     0          0      31,863       Run 22
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

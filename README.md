@@ -14,14 +14,14 @@ current RTL (commit 303605e) repairs four defects of the RTL of run 20 (a
 shape that could wait in the dispatcher without bound, a result let out by
 a one-cycle core reset, the collocated motion decode, and the lane rate at
 five lanes), and the shift mode now times `scan_en`. Its layout, run 22, was
-built from synthesis through detailed routing; sign-off has not yet run on
-it. The last sign-off is run 20's, on the RTL before these repairs, whose
+built from synthesis to a clean detailed route and extracted (setup -103.3
+ps, hold -29.6 ps at SS); sign-off has not yet run on it. The last sign-off is run 20's, on the RTL before these repairs, whose
 final netlist was not equivalent to its RTL (a scan restitch defect, fixed
 since). Every open item stands in `signoff/pending`.
 
-![routed layout of mrg, run 20](runs/mrg_route.png)
+![routed layout of mrg, run 22](runs/mrg_route.png)
 
-The picture is run 20's routed block without the supply mesh (the finishing
+The picture is run 22's routed block without the supply mesh (the finishing
 stage's picture, reduced to 64 colours). The source pair and the two motion
 pairs stand along the north edge, each pair's pins facing its channel, with
 the collocated bank under the source pair and the three lanes to the east
@@ -36,26 +36,26 @@ named as such; the run records hold them all.
 | target | requirement | measured | from |
 |---|---|---|---|
 | function | final netlist equal to the RTL | run 22: not yet checked (the restitch now checks that 278,395 functional inputs keep their drivers); run 20: 24 of 26,675 registers differ (a restitch defect, fixed since) | sign-off's equiv, rtl and gatesim checks |
-| setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | run 22 at global route: -104.3 ps, 2.60 ns, worst lane 0's history copy; run 20 sign-off: -96.2 ps, 413 of 54,404 endpoints, 6.99 ns in all; worst `mw_valid` into the motion bank gate's enable, through a hold cell on the input (run 19: -70.5 ps, 207 endpoints, 2.25 ns) | sign-off's slack check |
-| hold | at SS, TT and FF | run 22 at global route: -31.1 ps; run 20 sign-off: -64.4 ps at SS (19 endpoints), -57.5 ps at TT (45), -50.2 ps at FF (134); worst a scan input in the register file (run 19: -38.9, -29.7, -33.8 ps) | sign-off's slack check |
-| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | run 22 after the balance at global route: late skew 234.5 ps; run 20: late skew 185.8 ps, insertion 482.5 to 668.3 ps (own report on the extracted block; run 19: 118.8 ps) | sign-off's clocks check; own clock report |
+| setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | run 22 extracted: -103.3 ps, 6.57 ns, worst lane 0's history copy; run 20 sign-off: -96.2 ps, 413 of 54,404 endpoints, 6.99 ns in all; worst `mw_valid` into the motion bank gate's enable, through a hold cell on the input (run 19: -70.5 ps, 207 endpoints, 2.25 ns) | sign-off's slack check |
+| hold | at SS, TT and FF | run 22 extracted: -29.6 ps at SS; run 20 sign-off: -64.4 ps at SS (19 endpoints), -57.5 ps at TT (45), -50.2 ps at FF (134); worst a scan input in the register file (run 19: -38.9, -29.7, -33.8 ps) | sign-off's slack check |
+| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | run 22: late skew 142.1 ps, insertion 451.6 to 593.7 ps (own report on the extracted block); run 20: late skew 185.8 ps, insertion 482.5 to 668.3 ps (own report on the extracted block; run 19: 118.8 ps) | sign-off's clocks check; own clock report |
 | port registers | within sign-off's port skew bar (47.15 ps at SS) | 2 of 1,364 port registers over the bar at SS, worst 56.3 ps (lane 2's `next_shape`); own report: 54 of 1,344 beyond 30 ps of the mean (run 19: none over the bar) | sign-off's clocks check; own clock report |
 | clock pin slew | at most 60 ps at TT | 7 of 26,672 clock pins over, worst 118.7 ps at `history_table.table_q[82]` (run 19: 9 pins, 75.8 ps) | sign-off's clocks check |
-| hold cells | under 1% of cell area (closure target) | 11,974 cells, 1,219 um2, 5.44% of standard-cell area (run 19: 1,291 um2, 5.7%) | own count on the routed database |
+| hold cells | under 1% of cell area (closure target) | run 22: 11,205 cells; run 20: 11,974 cells, 1,219 um2, 5.44% of standard-cell area (run 19: 1,291 um2, 5.7%) | own count on the routed database |
 | slew and capacitance | no pin over its limit | 1 pin over the slew limit at SS (0.3248 ns against 0.32) and 9 at FF (0.3235 ns); no pin over its capacitance limit (run 19: 29 at FF, 0.342 ns) | sign-off's electrical check |
-| routing | overflow 0, first pass under about 5,000, clean within 90 minutes | run 22: overflow 0, first pass 53,060; run 20: overflow 0; clean in 73 minutes after nine passes, the first leaving 53,089 | router log; sign-off's routing check passes |
+| routing | overflow 0, first pass under about 5,000, clean within 90 minutes | run 22: overflow 0, clean in 1 h 34 min after 21 passes, the first leaving 53,060; run 20: overflow 0; clean in 73 minutes after nine passes, the first leaving 53,089 | router log; sign-off's routing check passes |
 | DRC, LVS | clean | pass | sign-off's drc and lvs checks |
 | static drop | at most 3% of the supply | not measured on run 20: sign-off's ir check needs the bench to pass on the final netlist, which fails (restitch defect); run 19: 1.91% | sign-off's ir check |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
 | lane rate at five lanes | one shape every 24 cycles on average in every lane | 24.000 to 24.003 cycles per shape in every lane over 3,000 shapes with a steady write stream | five-lane bench `test=lane_rate`, seed 4 |
 | shape hand-off | bounded | every accepted shape enters a lane one or two cycles after acceptance, asserted in every bench run | bench |
-| scan enable in shift mode | timed, 4 ns outside at 10 ns | run 22: not yet measured on the routed block; placed run 22: 26,869 of 26,869 pins timed, setup 4,047.6 ps, hold 21.1 ps (placement parasitics, ideal clocks) | `make check-scan-enable` |
+| scan enable in shift mode | timed, 4 ns outside at 10 ns | run 22 extracted: 26,869 of 26,869 pins timed, setup 3,891.8 ps at SS, hold 14.6 ps at FF | `make check-scan-enable` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
 | coverage | 90% of lines and branches | pass | sign-off's coverage check |
 | mutants | sign-off's bars | 28 of 30 caught, 19 of 20 in control logic | sign-off's mutant check |
 | cells | about 47,000 (requirement's estimate) | 137,212 at synthesis of run 22 (run 17's RTL: 136,565) (specification's corrected plan: about 136,000); sign-off's size check passes | synthesis |
 | outline | 3:2, 53%, die at most 54,814 um2 | 286.74 x 191.16 um, 54,813 um2, the outline fixed at RTL freeze; the scan netlist fills 53.73% of its core | floorplan stage; sign-off's goals |
-| floorplan check | passes on the routed block | run 22 placed: passes (55.15%); run 20 routed: fails on utilisation only, 58.66% against 53% + 4 | own check |
+| floorplan check | passes on the routed block | run 22 routed: fails on utilisation only, 58.92% against 53% + 4 (placed: passes, 55.15%) | own check |
 | idle power | at most 15% of full load | run 19: 11.3% (4.05 of 35.74 mW of standard cells) | power table |
 | one lane busy | at most 45% of full load | run 19: 41.5% with lane 0 alone enabled and fed back to back | power table |
 | flops behind clock gates | at least 90% | run 19: 99.36% (26,492 of 26,663) | power table |
@@ -87,15 +87,15 @@ Open (each with its cause in `signoff/pending` and the run records):
 
 - Sign-off of the current RTL's layout (run 22): not run. Its power table
   and hand-off views are not yet made, so those rows above are run 19's.
-- Setup. On run 22 the repair at global route reached -25.5 ps, and the last
-  incremental route took lane 0's history copies back to -104.3 ps, as on
-  run 20 (-116.1 ps, -96.2 ps at sign-off).
-- Hold and hold cells: the tree leaves 234.5 ps of late skew after the
-  balance on run 22 (run 20: 186 ps, hold misses up to 64.4 ps at sign-off
-  and hold cells at 5.44% of standard-cell area).
+- Setup. On run 22 the repair at global route reached -25.5 ps, the last
+  incremental route took lane 0's history copies back to -104.3 ps, and
+  extraction read -103.3 ps (run 20: -96.2 ps at sign-off).
+- Hold (-29.6 ps extracted on run 22), hold cells (11,205 on run 22) and
+  clock skew (142.1 ps late skew on run 22).
 - Clock pin slew and slew at SS and FF (run 20: 10 pins just over 0.32 ns).
 - The first detailed-route pass leaves about 53,000 violations against a
-  target of about 5,000.
+  target of about 5,000, and run 22's route took 1 h 34 min against 90
+  minutes.
 - The sign-off run's longest part is the constraint audit, one mode after
   the other on one thread (35 minutes each on run 20).
 - Release 1.0 has not been cut, and `signoff run --release` has not run.
@@ -117,8 +117,8 @@ Each stage runs again only when the content of its inputs changes, and every
 stage key holds `THREADS`, so a call with another thread count rebuilds from
 synthesis. Run 22 took 2 minutes for synthesis, 23 for
 placement, 13 for the tree stage, 9 for global routing with the balance and
-39 for the repair on the router's parasitics, on 12 threads beside short
-bench and mutant runs. Sign-off's
+39 for the repair on the router's parasitics, 100 for detailed routing and
+5 for finishing, on 12 threads beside short bench and mutant runs. Sign-off's
 checks on run 19, run as groups side by side, took from 4 minutes (lvs, gatesim) to 28 minutes (the layout checks) each, apart from the clocks check and the constraint audit, 1 h 43 min each (39 minutes each on run 16 with fewer jobs beside them).
 `ECO=1` puts the older ECO stage back between routing and finishing; its
 route draws every signal wire again (3 h 47 min on run 15).
