@@ -151,8 +151,9 @@ leaf arrives late. Own checks on the final database:
 Not run
 -------
 
-Sign-off's checks did not run on run 22 (a whole sign-off takes about
-1 h 45 min, and the build ended with too little of the session left), nor
-did the own scan shift, four-state, power and gating checks, the power table
-or the hand-off views. The function of the final netlist (equivalence and
-gate-level runs) is therefore not yet checked on this layout.
+Of sign-off's checks, only equiv, gatesim and rtl ran on run 22, as
+``signoff run --only gatesim,equiv,rtl`` (PASS for all three: equiv 6 of 6
+items, gatesim 24 of 24, rtl 7 of 7), so the final netlist equals the RTL
+and the restitch fix holds. The whole sign-off (about 1 h 45 min) did not
+run, nor did the own scan shift, four-state, power and gating checks, the
+power table or the hand-off check.

@@ -15,7 +15,8 @@ shape that could wait in the dispatcher without bound, a result let out by
 a one-cycle core reset, the collocated motion decode, and the lane rate at
 five lanes), and the shift mode now times `scan_en`. Its layout, run 22, was
 built from synthesis to a clean detailed route and extracted (setup -103.3
-ps, hold -29.6 ps at SS); sign-off has not yet run on it. The last sign-off is run 20's, on the RTL before these repairs, whose
+ps, hold -29.6 ps at SS). Of sign-off's checks only equiv, gatesim and rtl
+have run on it, and they pass; the whole sign-off has not. The last sign-off is run 20's, on the RTL before these repairs, whose
 final netlist was not equivalent to its RTL (a scan restitch defect, fixed
 since). Every open item stands in `signoff/pending`.
 
@@ -35,7 +36,7 @@ named as such; the run records hold them all.
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| function | final netlist equal to the RTL | run 22: not yet checked (the restitch now checks that 278,395 functional inputs keep their drivers); run 20: 24 of 26,675 registers differ (a restitch defect, fixed since) | sign-off's equiv, rtl and gatesim checks |
+| function | final netlist equal to the RTL | run 22: equal (sign-off's equiv, gatesim and rtl checks pass, run alone on the final netlist); run 20: 24 of 26,675 registers differ (a restitch defect, fixed since) | sign-off's equiv, rtl and gatesim checks |
 | setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | run 22 extracted: -103.3 ps, 6.57 ns, worst lane 0's history copy; run 20 sign-off: -96.2 ps, 413 of 54,404 endpoints, 6.99 ns in all; worst `mw_valid` into the motion bank gate's enable, through a hold cell on the input (run 19: -70.5 ps, 207 endpoints, 2.25 ns) | sign-off's slack check |
 | hold | at SS, TT and FF | run 22 extracted: -29.6 ps at SS; run 20 sign-off: -64.4 ps at SS (19 endpoints), -57.5 ps at TT (45), -50.2 ps at FF (134); worst a scan input in the register file (run 19: -38.9, -29.7, -33.8 ps) | sign-off's slack check |
 | clock skew | at most 60 ps among `clk` sinks at SS (closure target) | run 22: late skew 142.1 ps, insertion 451.6 to 593.7 ps (own report on the extracted block); run 20: late skew 185.8 ps, insertion 482.5 to 668.3 ps (own report on the extracted block; run 19: 118.8 ps) | sign-off's clocks check; own clock report |
@@ -85,7 +86,8 @@ Closed:
 
 Open (each with its cause in `signoff/pending` and the run records):
 
-- Sign-off of the current RTL's layout (run 22): not run. Its power table
+- The whole sign-off of the current RTL's layout (run 22): only equiv,
+  gatesim and rtl have run, and they pass. Its power table
   and hand-off views are not yet made, so those rows above are run 19's.
 - Setup. On run 22 the repair at global route reached -25.5 ps, the last
   incremental route took lane 0's history copies back to -104.3 ps, and
