@@ -99,13 +99,14 @@ the clock port.
 Exceptions
 ----------
 
-================================== ============ ===================================================
-exception                          mode         reason
-================================== ============ ===================================================
-``scan_en`` at 0                   functional   scan shift is off
-maximum delay of 943 ps, without   both         register port handshake, below
-clock latency, and no hold check
-================================== ============ ===================================================
++------------------------------------+--------------+-----------------------------------------------------+
+| exception                          | mode         | reason                                              |
++====================================+==============+=====================================================+
+| ``scan_en`` at 0                   | functional   | scan shift is off                                   |
++------------------------------------+--------------+-----------------------------------------------------+
+| maximum delay of 943 ps, without   | both         | register port handshake, below                      |
+| clock latency, and no hold check   |              |                                                     |
++------------------------------------+--------------+-----------------------------------------------------+
 
 Case analysis of ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -194,24 +194,26 @@ again. The ready and valid flops take the raw ``rst_n`` and the tree, so no
 port transfers at the edges from E0+1 to E1+2, and the first transfer after
 the reset can happen at E1+3.
 
-================= ============================================= ================================================
-reset             during                                        after
-================= ============================================= ================================================
-``rst_n`` alone   ``shp_ready``, ``mw_ready``, ``src_ready``,   A shape, write or load beat offered at E1 is
-                  ``col_ready``, ``res_valid`` and              held off and can be accepted at E1+3. Every lane
-                  ``ref_req_valid`` are low from E0 on.         is enabled, ``LAMBDA`` and ``RATE`` are 0, the
-                  Shapes in flight end without a result, and    history table is empty and the load counters
-                  each lane's credits return to 16. No          start again from beat 0. The SRAMs keep their
-                  register access is performed from E0+1 to     contents.
-                  E1+2.
-``csr_rst_n``     ``csr_ack`` is low, and the core and its      The port takes a new request at the fourth
-alone             traffic go on. A request already taken is     ``csr_clk`` edge that samples ``csr_rst_n`` high
-                  performed once and never acknowledged. One    at the earliest, once the core's acknowledge
-                  not yet taken is dropped.                     level reads low.
-both, at power-up Asserted together for at least four cycles    As for each alone.
-                  of ``csr_clk``, since the core's handshake
-                  levels are cleared from the port side.
-================= ============================================= ================================================
++-------------------+-----------------------------------------------+--------------------------------------------------+
+| reset             | during                                        | after                                            |
++===================+===============================================+==================================================+
+| ``rst_n`` alone   | ``shp_ready``, ``mw_ready``, ``src_ready``,   | A shape, write or load beat offered at E1 is     |
+|                   | ``col_ready``, ``res_valid`` and              | held off and can be accepted at E1+3. Every lane |
+|                   | ``ref_req_valid`` are low from E0 on.         | is enabled, ``LAMBDA`` and ``RATE`` are 0, the   |
+|                   | Shapes in flight end without a result, and    | history table is empty and the load counters     |
+|                   | each lane's credits return to 16. No          | start again from beat 0. The SRAMs keep their    |
+|                   | register access is performed from E0+1 to     | contents.                                        |
+|                   | E1+2.                                         |                                                  |
++-------------------+-----------------------------------------------+--------------------------------------------------+
+| ``csr_rst_n``     | ``csr_ack`` is low, and the core and its      | The port takes a new request at the fourth       |
+| alone             | traffic go on. A request already taken is     | ``csr_clk`` edge that samples ``csr_rst_n`` high |
+|                   | performed once and never acknowledged. One    | at the earliest, once the core's acknowledge     |
+|                   | not yet taken is dropped.                     | level reads low.                                 |
++-------------------+-----------------------------------------------+--------------------------------------------------+
+| both, at power-up | Asserted together for at least four cycles    | As for each alone.                               |
+|                   | of ``csr_clk``, since the core's handshake    |                                                  |
+|                   | levels are cleared from the port side.        |                                                  |
++-------------------+-----------------------------------------------+--------------------------------------------------+
 
 A register access caught by ``rst_n`` alone is performed once and
 acknowledged once. If the core had not performed it when ``rst_n`` fell, it is

@@ -84,36 +84,48 @@ With every lane disabled, ``shp_ready`` stays low.
 Where requests meet
 -------------------
 
-======================================== =====================================================
-case                                     outcome
-======================================== =====================================================
-shape and write or load in one cycle     the write or load beat counts as earlier and the
-                                         shape sees it
-write to an address that an earlier      the write waits until that read is done, then
-shape still has to read                  applies; ``mw_ready`` is low meanwhile; shapes go on
-                                         being accepted and read after it
-source or collocated load beat while     the beat waits until those reads are done; no shape
-shapes read that store                   is accepted meanwhile
-two lanes on one bank in one cycle       one is served, the other the next cycle; which lane
-                                         goes first is free, and results do not depend on it
-write and read on one bank in one cycle  the write goes first
-two writes in a row                      applied in order of acceptance
-``hist`` writes and shapes               a shape uses the history table as it was when the
-                                         shape was accepted
-register write during traffic            ``lambda``, ``RATE`` and the history table are taken
-                                         by each shape when it is accepted; whether that is
-                                         before or after the write is free, and a host that
-                                         needs the new value waits for ``csr_ack`` first
-``CTRL.lane_enable`` during traffic      takes effect for the next shape dispatched
-``CTRL.hist_clear`` during traffic       shapes accepted after the access see an empty table
-one write of both ``CTRL`` fields        each takes effect on its own, as in the two rows
-                                         above
-two shapes finish in one cycle           their first beats leave before either second beat,
-                                         the lower lane first
-``res_ready`` low                        results wait in their lanes; a lane with a waiting
-                                         result stops sending prediction requests for a
-                                         further shape, and loads and writes go on
-======================================== =====================================================
++------------------------------------------+-------------------------------------------------------+
+| case                                     | outcome                                               |
++==========================================+=======================================================+
+| shape and write or load in one cycle     | the write or load beat counts as earlier and the      |
+|                                          | shape sees it                                         |
++------------------------------------------+-------------------------------------------------------+
+| write to an address that an earlier      | the write waits until that read is done, then         |
+| shape still has to read                  | applies; ``mw_ready`` is low meanwhile; shapes go on  |
+|                                          | being accepted and read after it                      |
++------------------------------------------+-------------------------------------------------------+
+| source or collocated load beat while     | the beat waits until those reads are done; no shape   |
+| shapes read that store                   | is accepted meanwhile                                 |
++------------------------------------------+-------------------------------------------------------+
+| two lanes on one bank in one cycle       | one is served, the other the next cycle; which lane   |
+|                                          | goes first is free, and results do not depend on it   |
++------------------------------------------+-------------------------------------------------------+
+| write and read on one bank in one cycle  | the write goes first                                  |
++------------------------------------------+-------------------------------------------------------+
+| two writes in a row                      | applied in order of acceptance                        |
++------------------------------------------+-------------------------------------------------------+
+| ``hist`` writes and shapes               | a shape uses the history table as it was when the     |
+|                                          | shape was accepted                                    |
++------------------------------------------+-------------------------------------------------------+
+| register write during traffic            | ``lambda``, ``RATE`` and the history table are taken  |
+|                                          | by each shape when it is accepted; whether that is    |
+|                                          | before or after the write is free, and a host that    |
+|                                          | needs the new value waits for ``csr_ack`` first       |
++------------------------------------------+-------------------------------------------------------+
+| ``CTRL.lane_enable`` during traffic      | takes effect for the next shape dispatched            |
++------------------------------------------+-------------------------------------------------------+
+| ``CTRL.hist_clear`` during traffic       | shapes accepted after the access see an empty table   |
++------------------------------------------+-------------------------------------------------------+
+| one write of both ``CTRL`` fields        | each takes effect on its own, as in the two rows      |
+|                                          | above                                                 |
++------------------------------------------+-------------------------------------------------------+
+| two shapes finish in one cycle           | their first beats leave before either second beat,    |
+|                                          | the lower lane first                                  |
++------------------------------------------+-------------------------------------------------------+
+| ``res_ready`` low                        | results wait in their lanes; a lane with a waiting    |
+|                                          | result stops sending prediction requests for a        |
+|                                          | further shape, and loads and writes go on             |
++------------------------------------------+-------------------------------------------------------+
 
 Resets in mid-traffic
 ---------------------

@@ -46,15 +46,15 @@ SS on the trunks of failing paths: after ``motion.write_q[80]`` on its way to
 the history table's compare (-61.6 ps) and after a lane's ``sad_unit.sad[5]``
 on its way to the result entries (-53.1 ps). The failing endpoints by group:
 
-========================================= ========= ========= =========
-registers                                 endpoints worst (ps) total (ns)
-========================================= ========= ========= =========
-``g_lane[*].lane_unit.ranker.held``       989       -47.8     -16.3
-``history_table.table_q``                 352       -61.6     -11.1
-``g_lane[*].lane_unit.result_entry``      696       -53.1     -10.3
-``g_lane[*].lane_unit.sad_unit.first_total`` 73     -49.4     -1.9
-others                                    85        -67.2     -0.8
-========================================= ========= ========= =========
+============================================ ========= ========== ==========
+registers                                    endpoints worst (ps) total (ns)
+============================================ ========= ========== ==========
+``g_lane[*].lane_unit.ranker.held``          989       -47.8      -16.3
+``history_table.table_q``                    352       -61.6      -11.1
+``g_lane[*].lane_unit.result_entry``         696       -53.1      -10.3
+``g_lane[*].lane_unit.sad_unit.first_total`` 73        -49.4      -1.9
+others                                       85        -67.2      -0.8
+============================================ ========= ========== ==========
 
 The resizer's hold repair, without leave to break setup, keeps a hold cell
 unless the block's worst setup slack falls below the margin and gets worse;

@@ -125,17 +125,17 @@ last column subtracts each endpoint's clock skew (capture minus launch
 arrival, from the table's clock sink arrivals) from its slack, ignoring the
 change in pessimism removal, to see how much of a miss the tree makes:
 
-======================================================== ========= ========= =========
-launch to capture                                        endpoints worst (ps) total (ns)
-======================================================== ========= ========= =========
-``sad_unit.out_side`` to ``ranker.held``                 603       -58.8     -11.59
-``sad_unit.out_side`` to ``result_entry``                389       -45.7     -5.68
-``motion.write_q`` to ``history_table.table_q``          69        -19.4     -0.56
-``sample_select`` to ``sad_unit.first_total``            58        -70.7     -1.65
-``candidate_read`` to ``result_entry``                   58        -12.9     -0.18
-``ref_rsp_data`` to ``response_samples``                 45        -11.8     -0.21
-others                                                   23        -27.6     -0.28
-======================================================== ========= ========= =========
+=============================================== ========= ========== ==========
+launch to capture                               endpoints worst (ps) total (ns)
+=============================================== ========= ========== ==========
+``sad_unit.out_side`` to ``ranker.held``        603       -58.8      -11.59
+``sad_unit.out_side`` to ``result_entry``       389       -45.7      -5.68
+``motion.write_q`` to ``history_table.table_q`` 69        -19.4      -0.56
+``sample_select`` to ``sad_unit.first_total``   58        -70.7      -1.65
+``candidate_read`` to ``result_entry``          58        -12.9      -0.18
+``ref_rsp_data`` to ``response_samples``        45        -11.8      -0.21
+others                                          23        -27.6      -0.28
+=============================================== ========= ========== ==========
 
 With zero skew 416 of the 1,245 endpoints would still miss, the worst by
 70.8 ps; on run 14 (without the ECO stage) 2,277 of 2,897 would, the worst

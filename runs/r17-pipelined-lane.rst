@@ -1,5 +1,5 @@
 Run 17: the pipelined lane on the new floorplan, to global route
-===============================================================
+================================================================
 
 Run 17 builds the RTL of commit a3978fe, in which the lane's cost addition
 and result load have left the ranker's cycle and the SAD unit's source

@@ -36,17 +36,17 @@ tree, no parasitics): full load 20.191 mW, idle 3.7%, one lane busy 35.7%
 
 Tree stage, against run 17 (SS, placement parasitics):
 
-============================== ============== ==============
-tree stage                     run 17         run 18
-============================== ============== ==============
-before repair, setup / hold    -187.5 / -107.2 -195.4 / -100.6
-after repair, setup            -33.9 ps       -12.2 ps
-after repair, TNS              -1.28 ns       -0.09 ns
-after repair, hold             -5.5 ps        -0.4 ps
-cell area                      31,310 um2     32,005 um2
-late skew                      130.5 ps       112.6 ps
-port flops beyond 30 ps        27             12
-============================== ============== ==============
+=========================== =============== ===============
+tree stage                  run 17          run 18
+=========================== =============== ===============
+before repair, setup / hold -187.5 / -107.2 -195.4 / -100.6
+after repair, setup         -33.9 ps        -12.2 ps
+after repair, TNS           -1.28 ns        -0.09 ns
+after repair, hold          -5.5 ps         -0.4 ps
+cell area                   31,310 um2      32,005 um2
+late skew                   130.5 ps        112.6 ps
+port flops beyond 30 ps     27              12
+=========================== =============== ===============
 
 Before repair the worst enables are now the lanes' stage gates (-195.4 ps),
 and their paths start at the last stage of the reset tree: ``reset_tree[2]``

@@ -1,5 +1,5 @@
 Run 19: balance and repair on the router's parasitics
-====================================================
+=====================================================
 
 Run 17 met setup at the tree stage (-33.9 ps) and read -230.8 ps at global
 route. Two causes show in its globally routed database, read with probes

@@ -1,5 +1,5 @@
 Run 20: fixed outline, reset copies and useful skew at global route
-==================================================================
+===================================================================
 
 Run 19 left setup at the clock gate enables (-70.5 ps at sign-off, worst from
 ``reset_tree[2]``, whose one flop reset every unit, into lane 2's list entry
@@ -118,17 +118,17 @@ Hold cells: 11,974 (1,219 um2, 5.44% of standard-cell area; run 19: 12,690,
 
 Against run 19:
 
-======================== ============== ==============
-figure                   run 19 final   run 20 final
-======================== ============== ==============
-die (um)                 288.36 x 192.24 286.74 x 191.16
-setup WNS (ps)           -70.5          -87.5
-setup TNS (ns)           -2.28          -6.33
-hold (ps)                -38.9          -64.4
-late skew (ps)           118.8          185.8
-hold cells (um2, %)      1,291 (5.7%)   1,219 (5.44%)
-first routing pass       52,457         53,089
-======================== ============== ==============
+=================== =============== ===============
+figure              run 19 final    run 20 final
+=================== =============== ===============
+die (um)            288.36 x 192.24 286.74 x 191.16
+setup WNS (ps)      -70.5           -87.5
+setup TNS (ns)      -2.28           -6.33
+hold (ps)           -38.9           -64.4
+late skew (ps)      118.8           185.8
+hold cells (um2, %) 1,291 (5.7%)    1,219 (5.44%)
+first routing pass  52,457          53,089
+=================== =============== ===============
 
 A defect of the tree stage's scan restitch
 ------------------------------------------

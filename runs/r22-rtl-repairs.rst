@@ -1,5 +1,5 @@
 Run 22: RTL repairs and the scan enable in shift mode
-====================================================
+=====================================================
 
 Run 22 builds from synthesis with the RTL of commit 303605e, which repairs
 four defects of the RTL of run 20 and a lane-rate loss at five lanes, and
@@ -14,39 +14,42 @@ Each case below failed in simulation of run 20's RTL (commit 0a3d79b) with
 the bench of its own change, and passes now. With the whole new bench every
 run fails on run 20's RTL, on the collocated decode alone.
 
-=========================== ============================================= ==========================================
-defect                      cause and change                              test, and what run 20's RTL gave
-=========================== ============================================= ==========================================
-an accepted shape could     ``shp_ready`` was registered from the lanes'  ``test=regs`` (``CTRL`` churn with
-wait without bound          promise of the cycle before. A ``CTRL``       ``res_ready`` low): "decided-motion write
-                            write in the acceptance cycle, or a history   to 095 not accepted within 48 cycles".
-                            write that delayed the hand-off past the      ``test=handoff`` at five lanes, seeds 23
-                            entry window, let the promise lapse. Now a    and 30: a write not accepted within 48
-                            register access waits for ``shp_ready`` low   cycles
-                            and no shape held, ``shp_ready`` stays low
-                            while an access waits, and the entry window
-                            is one cycle longer. A shape enters a lane
-                            one or two cycles after acceptance
-                            (asserted in the RTL).
-a one-cycle core reset let  the result unit sent in the one cycle in      ``test=rst_core`` with one-cycle resets:
-a result out                which its reset copy was high and             "result of a shape ended by the core
-                            ``reset_next`` had fallen; its own reset      reset: tag 2e beat 0" at E1+3
-                            now stops a send. No other unit acts in
-                            that cycle.
-collocated motion decoded   ``m << min(e, 12)`` in the list builder, the  ``test=short_lists``, directed entries:
-as ``m << e``               model and the Specification; now ``m`` for    "collocated template request mvx=96
-                            ``e`` = 0, else ``(m XOR 32) << (e - 1)``     mvy=-96, expected 560 and -560"
-                            with ``m`` sign-extended, clipped to 18 bits
-lanes 3 and 4 below one     a debt slot called for its next shape too     ``test=lane_rate`` at five lanes, seed 4:
-shape every 24 cycles at    late, the lowest lane won every collision     "lane 4 is 52 cycles behind one shape
-five lanes                  in the dispatcher, and a shape that came      every 24 cycles, more than 7"
-                            with a waiting write held every motion read
-                            of its list build. Now a debt slot times its
-                            requests a cycle earlier and calls in slot
-                            cycle 21, a lane whose entry window closes
-                            goes first, and such a shape waits only for
-                            the write's own word
-=========================== ============================================= ==========================================
++-----------------------------+-----------------------------------------------+--------------------------------------------+
+| defect                      | cause and change                              | test, and what run 20's RTL gave           |
++=============================+===============================================+============================================+
+| an accepted shape could     | ``shp_ready`` was registered from the lanes'  | ``test=regs`` (``CTRL`` churn with         |
+| wait without bound          | promise of the cycle before. A ``CTRL``       | ``res_ready`` low): "decided-motion write  |
+|                             | write in the acceptance cycle, or a history   | to 095 not accepted within 48 cycles".     |
+|                             | write that delayed the hand-off past the      | ``test=handoff`` at five lanes, seeds 23   |
+|                             | entry window, let the promise lapse. Now a    | and 30: a write not accepted within 48     |
+|                             | register access waits for ``shp_ready`` low   | cycles                                     |
+|                             | and no shape held, ``shp_ready`` stays low    |                                            |
+|                             | while an access waits, and the entry window   |                                            |
+|                             | is one cycle longer. A shape enters a lane    |                                            |
+|                             | one or two cycles after acceptance            |                                            |
+|                             | (asserted in the RTL).                        |                                            |
++-----------------------------+-----------------------------------------------+--------------------------------------------+
+| a one-cycle core reset let  | the result unit sent in the one cycle in      | ``test=rst_core`` with one-cycle resets:   |
+| a result out                | which its reset copy was high and             | "result of a shape ended by the core       |
+|                             | ``reset_next`` had fallen; its own reset      | reset: tag 2e beat 0" at E1+3              |
+|                             | now stops a send. No other unit acts in       |                                            |
+|                             | that cycle.                                   |                                            |
++-----------------------------+-----------------------------------------------+--------------------------------------------+
+| collocated motion decoded   | ``m << min(e, 12)`` in the list builder, the  | ``test=short_lists``, directed entries:    |
+| as ``m << e``               | model and the Specification; now ``m`` for    | "collocated template request mvx=96        |
+|                             | ``e`` = 0, else ``(m XOR 32) << (e - 1)``     | mvy=-96, expected 560 and -560"            |
+|                             | with ``m`` sign-extended, clipped to 18 bits  |                                            |
++-----------------------------+-----------------------------------------------+--------------------------------------------+
+| lanes 3 and 4 below one     | a debt slot called for its next shape too     | ``test=lane_rate`` at five lanes, seed 4:  |
+| shape every 24 cycles at    | late, the lowest lane won every collision     | "lane 4 is 52 cycles behind one shape      |
+| five lanes                  | in the dispatcher, and a shape that came      | every 24 cycles, more than 7"              |
+|                             | with a waiting write held every motion read   |                                            |
+|                             | of its list build. Now a debt slot times its  |                                            |
+|                             | requests a cycle earlier and calls in slot    |                                            |
+|                             | cycle 21, a lane whose entry window closes    |                                            |
+|                             | goes first, and such a shape waits only for   |                                            |
+|                             | the write's own word                          |                                            |
++-----------------------------+-----------------------------------------------+--------------------------------------------+
 
 Over 3,000 shapes at five lanes (``lane_rate``, seed 4) the lanes now run
 24.000, 24.000, 24.000, 23.995 and 24.003 cycles per shape, and over 3,000
