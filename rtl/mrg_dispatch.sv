@@ -159,8 +159,8 @@ module mrg_dispatch #(
   assign shape_before_colloc = held_q && !after_colloc_q;
 
   // CHECKS
-  a_handoff: assert property (@(posedge clk) disable iff (rst) held_q && !handoff |=> handoff);
+  a_handoff: assert property (@(posedge clk) disable iff (rst) !$past(held_q && !handoff) || handoff);
   a_closing: assert property (@(posedge clk) disable iff (rst) closing == (candidates & ~lane_open_ahead));
-  a_ready_enabled: assert property (@(posedge clk) disable iff (rst) ready_q |-> lane_enable != '0);
+  a_ready_enabled: assert property (@(posedge clk) disable iff (rst) !ready_q || lane_enable != '0);
 
 endmodule
