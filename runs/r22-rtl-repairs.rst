@@ -151,12 +151,60 @@ leaf arrives late. Own checks on the final database:
   (run 20: 58.66%). The 16 chains run from port to port and hold all
   26,672 scan flops.
 
-Not run
--------
+Sign-off
+--------
 
-Of sign-off's checks, only equiv, gatesim and rtl ran on run 22, as
-``signoff run --only gatesim,equiv,rtl`` (PASS for all three: equiv 6 of 6
-items, gatesim 24 of 24, rtl 7 of 7), so the final netlist equals the RTL
-and the restitch fix holds. The whole sign-off (about 1 h 45 min) did not
-run, nor did the own scan shift, four-state, power and gating checks, the
-power table or the hand-off check.
+``make signoff THREADS=12`` ran on the routed block (the stages' keys
+matched, so nothing was built again): the whole sign-off run, the own
+checks on the final netlist and the floorplan check on the routed database,
+side by side. Sign-off's verdict is SIGNOFF OPEN: 25 checks pass, slack,
+clocks and electrical fail and stand on the pending list, and frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge (record
+wrote its 16 figures to ``runs/signoff.csv``). The run took 8,138 s; the
+constraint audit ran one mode after the other on one thread, about 45
+minutes each.
+
+=========================== ===================================================
+check                       run 22
+=========================== ===================================================
+setup, SS                   -103.3 ps, 334 of 54,404 endpoints, 6.91 ns
+hold, SS / TT / FF          -14.1 ps (10) / -18.2 ps (10) / -29.6 ps (31)
+setup, TT / FF              87.0 ps / 141.0 ps
+output setup and hold       27.2 ps (``ref_req_data[158]``, SS) / 25.0 ps (FF)
+slew                        3 pins over 0.32 ns at SS (0.3209), 13 at FF (0.3288)
+capacitance                 no pin over, worst 18.04 fF against 23.04
+clock pin slew, TT          1 of 26,672 over 60 ps, 68.7 ps
+port registers, SS          2 of 1,363 over 47.15 ps, worst 60.1 ps
+static drop                 1.67% on VDD, 1.77% on VSS (at most 3%)
+total power, TT             55.17 mW on ``test=workload``
+equiv, gatesim, rtl         pass (6, 24 and 7 items)
+bench, coverage, mutants    pass (16, 3 and 2 items)
+drc, lvs, routing           pass (0 violations, 0 shorts, 0 opens)
+=========================== ===================================================
+
+The worst hold paths are lane 0's collocated address into its SRAM's
+address pins at FF and the reset copy ``unit_reset[1]`` into the history
+table's valid bits and a list-builder scan input at SS and TT.
+
+Own checks on the final netlist and database:
+
+- scan shift: 16 chains, every flop shifted through, pass (370 s).
+- scan enable in shift mode: 26,869 of 26,869 pins timed, setup 3,891.8 ps
+  at SS, hold 14.6 ps at FF, pass.
+- four-state reset run: failed to start. Its simulator does not parse the
+  implication operators of two assertions that the dispatch repair added
+  (``a_handoff``, ``a_ready_enabled``). They were written again without
+  them (commit 21aced2); the synthesized netlist is byte-identical, and the
+  check then passes on the RTL and on run 22's final netlist (1,180 checked
+  cycles each).
+- power by load case: idle 10.7% and one lane busy 40.0% of full load
+  (35.76 mW of standard cells at TT), pass; the power table in the
+  documents is this run's.
+- gating and Vt: 26,492 of 26,672 flops behind a clock gate (99.33%), 9,509
+  of 153,542 cells SLVT (6.19%), pass.
+- floorplan check on the routed database: fails on utilisation alone,
+  58.92% against 53% + 4.
+- hand-off views, read back (``make check-handoff`` on the views copied by
+  hand into the hand-off folder): 6 of 6 steps pass; worst port margins
+  45.9 ps (SS, output ``ref_req_data[158]``) and 30.4 ps (FF hold,
+  ``ref_rsp_data[415]``).

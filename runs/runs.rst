@@ -26,7 +26,7 @@ repair at global route, built by one ``make signoff`` on 14 threads.
 Run 21 (the restitch fix on run 20's placement) was stopped in its repair
 and left no row. Run 22 is the RTL of commit 303605e (the dispatch, reset,
 collocated decode and lane rate repairs) with the same flow, built from
-synthesis on 12 threads.
+synthesis on 12 threads and measured by one whole sign-off run.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -84,4 +84,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 22  tree      3      -13.6      -0.0       -0.5      n/a        n/a    31,288       Run 22
 22  global    3      -104.3     -2.6       -31.1     0          n/a    31,863       Run 22
 22  detail    3      -103.3     -6.6       -29.6     0          0      31,863       Run 22
+22  sign-off  3      -103.3     -6.9       -29.6     n/a        0      31,863       Run 22
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

@@ -10,15 +10,16 @@ plus rate, and returns the best four. It is hardened as one flat ASAP7
 block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 
 **The block is not signed off, and release 1.0 has not been cut.** The
-current RTL (commit 303605e) repairs four defects of the RTL of run 20 (a
-shape that could wait in the dispatcher without bound, a result let out by
-a one-cycle core reset, the collocated motion decode, and the lane rate at
-five lanes), and the shift mode now times `scan_en`. Its layout, run 22, was
-built from synthesis to a clean detailed route and extracted (setup -103.3
-ps, hold -29.6 ps at SS). Of sign-off's checks only equiv, gatesim and rtl
-have run on it, and they pass; the whole sign-off has not. The last sign-off is run 20's, on the RTL before these repairs, whose
-final netlist was not equivalent to its RTL (a scan restitch defect, fixed
-since). Every open item stands in `signoff/pending`.
+current RTL (commit 303605e, with two assertions written again in commit
+21aced2, which leaves the netlist byte-identical) repairs four defects of
+the RTL of run 20 (a shape that could wait in the dispatcher without bound,
+a result let out by a one-cycle core reset, the collocated motion decode,
+and the lane rate at five lanes), and the shift mode now times `scan_en`.
+Its layout, run 22, was built from synthesis to a clean detailed route, and
+one whole sign-off run on it ends SIGNOFF OPEN: 25 checks pass, and slack
+(setup -103.3 ps at SS, hold -29.6 ps at FF), clocks and electrical fail
+and stand in `signoff/pending`. The final netlist is equal to the RTL, and
+DRC, LVS, static drop and power pass.
 
 ![routed layout of mrg, run 22](runs/mrg_route.png)
 
@@ -30,40 +31,40 @@ beside their reference-channel pins.
 
 ## Targets and measured results
 
-Sign-off figures are run 20's (the RTL before the current one), the last
-sign-off run. Run 22, the current RTL's layout, has stage figures only,
-named as such; the run records hold them all.
+Figures are from run 22's whole sign-off run and own checks (RTL of
+commit 303605e), unless another run is named; the run records hold them
+all.
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| function | final netlist equal to the RTL | run 22: equal (sign-off's equiv, gatesim and rtl checks pass, run alone on the final netlist); run 20: 24 of 26,675 registers differ (a restitch defect, fixed since) | sign-off's equiv, rtl and gatesim checks |
-| setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | run 22 extracted: -103.3 ps, 6.57 ns, worst lane 0's history copy; run 20 sign-off: -96.2 ps, 413 of 54,404 endpoints, 6.99 ns in all; worst `mw_valid` into the motion bank gate's enable, through a hold cell on the input (run 19: -70.5 ps, 207 endpoints, 2.25 ns) | sign-off's slack check |
-| hold | at SS, TT and FF | run 22 extracted: -29.6 ps at SS; run 20 sign-off: -64.4 ps at SS (19 endpoints), -57.5 ps at TT (45), -50.2 ps at FF (134); worst a scan input in the register file (run 19: -38.9, -29.7, -33.8 ps) | sign-off's slack check |
-| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | run 22: late skew 142.1 ps, insertion 451.6 to 593.7 ps (own report on the extracted block); run 20: late skew 185.8 ps, insertion 482.5 to 668.3 ps (own report on the extracted block; run 19: 118.8 ps) | sign-off's clocks check; own clock report |
-| port registers | within sign-off's port skew bar (47.15 ps at SS) | 2 of 1,364 port registers over the bar at SS, worst 56.3 ps (lane 2's `next_shape`); own report: 54 of 1,344 beyond 30 ps of the mean (run 19: none over the bar) | sign-off's clocks check; own clock report |
-| clock pin slew | at most 60 ps at TT | 7 of 26,672 clock pins over, worst 118.7 ps at `history_table.table_q[82]` (run 19: 9 pins, 75.8 ps) | sign-off's clocks check |
-| hold cells | under 1% of cell area (closure target) | run 22: 11,205 cells; run 20: 11,974 cells, 1,219 um2, 5.44% of standard-cell area (run 19: 1,291 um2, 5.7%) | own count on the routed database |
-| slew and capacitance | no pin over its limit | 1 pin over the slew limit at SS (0.3248 ns against 0.32) and 9 at FF (0.3235 ns); no pin over its capacitance limit (run 19: 29 at FF, 0.342 ns) | sign-off's electrical check |
-| routing | overflow 0, first pass under about 5,000, clean within 90 minutes | run 22: overflow 0, clean in 1 h 34 min after 21 passes, the first leaving 53,060; run 20: overflow 0; clean in 73 minutes after nine passes, the first leaving 53,089 | router log; sign-off's routing check passes |
+| function | final netlist equal to the RTL | equal: sign-off's equiv (6 of 6 items), gatesim (24 of 24) and rtl (7 of 7) checks pass | sign-off's equiv, rtl and gatesim checks |
+| setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | -103.3 ps, 334 of 54,404 endpoints, 6.91 ns in all; worst lane 2's `slot_cycle` into lane 0's list-builder history copies, lost in the last incremental route of the repair at global route; TT 87.0 ps, FF 141.0 ps (run 20: -96.2 ps at SS, 413 endpoints) | sign-off's slack check |
+| hold | at SS, TT and FF | -14.1 ps at SS (10 endpoints), -18.2 ps at TT (10), -29.6 ps at FF (31); worst lane 0's collocated address into its SRAM at FF (run 20: -64.4, -57.5, -50.2 ps) | sign-off's slack check |
+| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | late skew 142.1 ps, insertion 451.6 to 593.7 ps (run 20: 185.8 ps) | own clock report on the extracted block |
+| port registers | within sign-off's port skew bar (47.15 ps at SS) | 2 of 1,363 port registers over the bar at SS, worst 60.1 ps (lane 0's `candidate_read[3]`); within it at TT and FF | sign-off's clocks check |
+| clock pin slew | at most 60 ps at TT | 1 of 26,672 clock pins over, 68.7 ps at lane 1's `prediction_stage[368]` (run 20: 7 pins, 118.7 ps) | sign-off's clocks check |
+| hold cells | under 1% of cell area (closure target) | 11,205 cells (run 20: 11,974 cells, 1,219 um2, 5.44% of standard-cell area) | own count on the routed database |
+| slew and capacitance | no pin over its limit | 3 pins over the slew limit at SS (worst 0.3209 ns against 0.32) and 13 at FF (0.3288 ns); no pin over its capacitance limit (worst 18.04 fF against 23.04) | sign-off's electrical check |
+| routing | overflow 0, first pass under about 5,000, clean within 90 minutes | overflow 0; clean in 1 h 34 min after 21 passes, the first leaving 53,060 (run 20: 73 minutes, nine passes, 53,089) | router log; sign-off's routing check passes |
 | DRC, LVS | clean | pass | sign-off's drc and lvs checks |
-| static drop | at most 3% of the supply | not measured on run 20: sign-off's ir check needs the bench to pass on the final netlist, which fails (restitch defect); run 19: 1.91% | sign-off's ir check |
+| static drop | at most 3% of the supply | 1.67% on VDD (11.7 mV), 1.77% on VSS (12.4 mV) | sign-off's ir check |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
 | lane rate at five lanes | one shape every 24 cycles on average in every lane | 24.000 to 24.003 cycles per shape in every lane over 3,000 shapes with a steady write stream | five-lane bench `test=lane_rate`, seed 4 |
 | shape hand-off | bounded | every accepted shape enters a lane one or two cycles after acceptance, asserted in every bench run | bench |
-| scan enable in shift mode | timed, 4 ns outside at 10 ns | run 22 extracted: 26,869 of 26,869 pins timed, setup 3,891.8 ps at SS, hold 14.6 ps at FF | `make check-scan-enable` |
+| scan enable in shift mode | timed, 4 ns outside at 10 ns | 26,869 of 26,869 pins timed, setup 3,891.8 ps at SS, hold 14.6 ps at FF | `make check-scan-enable` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
 | coverage | 90% of lines and branches | pass | sign-off's coverage check |
 | mutants | sign-off's bars | 28 of 30 caught, 19 of 20 in control logic | sign-off's mutant check |
 | cells | about 47,000 (requirement's estimate) | 137,212 at synthesis of run 22 (run 17's RTL: 136,565) (specification's corrected plan: about 136,000); sign-off's size check passes | synthesis |
 | outline | 3:2, 53%, die at most 54,814 um2 | 286.74 x 191.16 um, 54,813 um2, the outline fixed at RTL freeze; the scan netlist fills 53.73% of its core | floorplan stage; sign-off's goals |
-| floorplan check | passes on the routed block | run 22 routed: fails on utilisation only, 58.92% against 53% + 4 (placed: passes, 55.15%) | own check |
-| idle power | at most 15% of full load | run 19: 11.3% (4.05 of 35.74 mW of standard cells) | power table |
-| one lane busy | at most 45% of full load | run 19: 41.5% with lane 0 alone enabled and fed back to back | power table |
-| flops behind clock gates | at least 90% | run 19: 99.36% (26,492 of 26,663) | power table |
-| SLVT share | at most 35% of cells | run 19: 6.30% (9,743 of 154,672) | power table |
-| scan | 16 chains, every flop | 16 of 16 chains, 26,672 of 26,672 flops shifted through; the four-state reset run passes | own checks on run 20's final netlist |
-| total power | | not measured on run 20, for the same reason; run 19: 55.24 mW at TT on `test=workload`, 35.27 mW of it the SRAMs' abstract estimate | sign-off's power check |
-| hand-off views | read back, port models within budget | run 19: 6 of 6 steps pass; worst port margin 94.1 ps (SS setup, `ref_rsp_data`) and 22.6 ps (FF hold, `ref_rsp_data`) | `make handoff` |
+| floorplan check | passes on the routed block | fails on utilisation only, 58.92% against 53% + 4 (placed: passes, 55.15%) | own check |
+| idle power | at most 15% of full load | 10.7% (3.82 of 35.76 mW of standard cells) | power table |
+| one lane busy | at most 45% of full load | 40.0% with lane 0 alone enabled and fed back to back | power table |
+| flops behind clock gates | at least 90% | 99.33% (26,492 of 26,672) | power table |
+| SLVT share | at most 35% of cells | 6.19% (9,509 of 153,542) | power table |
+| scan | 16 chains, every flop | 16 of 16 chains, 26,672 of 26,672 flops shifted through; the four-state reset run passes on the RTL and the final netlist (commit 21aced2) | own checks on the final netlist |
+| total power | | 55.17 mW at TT on `test=workload`, the SRAMs' abstract estimate included | sign-off's power check |
+| hand-off views | read back, port models within budget | 6 of 6 steps pass; worst port margin 45.9 ps (SS, output `ref_req_data[158]`) and 30.4 ps (FF hold, `ref_rsp_data[415]`) | `make check-handoff` |
 
 ## Closed and open
 
@@ -78,28 +79,27 @@ Closed:
 - The outline: the floorplan stage holds the die at 286.74 x 191.16 um
   (54,813 um2), the outline fixed at RTL freeze, and the floorplan check
   holds the die to it.
-- Routing on the fixed outline: global route without overflow, and on run
-  20 a clean detailed route in 73 minutes and sign-off's DRC and LVS checks.
-- Power by load case within its limits on run 19 (idle 11.3%, one lane busy
-  41.5%), 99.36% of flops gated and 6.30% SLVT cells, in
-  `doc/power_table.rst`, and the hand-off views of run 19.
+- On run 22: the final netlist equal to the RTL, DRC, LVS and routing
+  clean, static drop 1.77% at worst, power by load case within its limits
+  (idle 10.7%, one lane busy 40.0%), 99.33% of flops gated and 6.19% SLVT
+  cells (`doc/power_table.rst`), and the hand-off views read back.
 
 Open (each with its cause in `signoff/pending` and the run records):
 
-- The whole sign-off of the current RTL's layout (run 22): only equiv,
-  gatesim and rtl have run, and they pass. Its power table
-  and hand-off views are not yet made, so those rows above are run 19's.
-- Setup. On run 22 the repair at global route reached -25.5 ps, the last
-  incremental route took lane 0's history copies back to -104.3 ps, and
-  extraction read -103.3 ps (run 20: -96.2 ps at sign-off).
-- Hold (-29.6 ps extracted on run 22), hold cells (11,205 on run 22) and
-  clock skew (142.1 ps late skew on run 22).
-- Clock pin slew and slew at SS and FF (run 20: 10 pins just over 0.32 ns).
+- Setup (-103.3 ps at SS on run 22). The repair at global route met setup
+  on the router's figures in every pass, and its last incremental route
+  took lane 0's history copies back to -104.3 ps.
+- Hold (-29.6 ps at FF on run 22), hold cells (11,205) and clock skew
+  (142.1 ps late skew; 2 port registers over the bar at SS; 1 clock pin
+  over 60 ps of slew at TT).
+- Slew at SS and FF (16 pins just over 0.32 ns on run 22).
+- The floorplan check fails on the routed block's utilisation (58.92%
+  against 53% + 4).
 - The first detailed-route pass leaves about 53,000 violations against a
   target of about 5,000, and run 22's route took 1 h 34 min against 90
   minutes.
-- The sign-off run's longest part is the constraint audit, one mode after
-  the other on one thread (35 minutes each on run 20).
+- The whole sign-off run took 8,138 s on run 22, most of it the constraint
+  audit, one mode after the other on one thread.
 - Release 1.0 has not been cut, and `signoff run --release` has not run.
 
 ## Build
@@ -120,8 +120,12 @@ stage key holds `THREADS`, so a call with another thread count rebuilds from
 synthesis. Run 22 took 2 minutes for synthesis, 23 for
 placement, 13 for the tree stage, 9 for global routing with the balance and
 39 for the repair on the router's parasitics, 100 for detailed routing and
-5 for finishing, on 12 threads beside short bench and mutant runs. Sign-off's
-checks on run 19, run as groups side by side, took from 4 minutes (lvs, gatesim) to 28 minutes (the layout checks) each, apart from the clocks check and the constraint audit, 1 h 43 min each (39 minutes each on run 16 with fewer jobs beside them).
+5 for finishing, on 12 threads beside short bench and mutant runs. The
+whole sign-off run on run 22 took 8,138 s (2 h 16 min): the checks of the
+RTL and the netlist ended within 11 minutes and slack, electrical,
+placement and macros within 32, while the constraint audit ran one mode
+after the other on one thread (about 45 minutes each), and the checks that
+ended after it (power, drop, crossings, routing) waited for it.
 `ECO=1` puts the older ECO stage back between routing and finishing; its
 route draws every signal wire again (3 h 47 min on run 15).
 
