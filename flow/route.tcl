@@ -136,6 +136,33 @@ if {$step eq "repair"} {
   global_route -start_incremental
   detailed_placement
   optimize_mirroring
+
+  # PASSES ON THE LAST ROUTE
+  # On run 22 every setup pass met on the router's figures, and the incremental route after the
+  # last hold and slew passes took lane 0's history copies to -104.3 ps, which extraction then
+  # read within 1 ps. In a replay of the stage from its second setup pass, the capture clock of
+  # those registers (the list builder's setup gate) read 640.2 ps before that route and 471.1 ps
+  # after it; why the figure before the route was that far off was not found. A setup pass on
+  # that route, its route, a hold pass that keeps 30 ps of setup and its route took the replay
+  # from -124.5 to -26.1 ps, with hold from -31.2 to -19.8 ps.
+  if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    unset_dont_use $hold_cells
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 12 -setup_margin 30 -verbose
+    set_case_analysis 0 [get_ports scan_en]
+    set_dont_use $hold_cells
+    global_route -start_incremental
+    detailed_placement
+  }
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
   check_supplies
