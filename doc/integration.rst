@@ -49,7 +49,8 @@ clock         functional mode  shift mode       use
 ``csr_clk``   4 ns             10 ns            register port, scan chain 15
 ============= ================ ================ ==============================
 
-- ``scan_en`` is held at 0 in the functional mode and at 1 in shift mode.
+- ``scan_en`` is held at 0 in the functional mode. Shift mode leaves it
+  free and times its transition from the port (Scan, below).
 - Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both
   modes.
 - On-chip variation is a derate of 5% early and late on cells and nets, and
@@ -65,8 +66,8 @@ registers, that is at the block's clock pin plus the insertion delay below.
 ============= ====================================== ======== =============================
 clock         late insertion at SS                   mean     run
 ============= ====================================== ======== =============================
-``clk``       539.7 to 658.6 ps                      610.1 ps run 19, routed and extracted
-``csr_clk``   143.8 to 156.8 ps                      149.4 ps run 19, routed and extracted
+``clk``       451.6 to 593.7 ps                      527.8 ps run 22, routed and extracted
+``csr_clk``   142.6 to 150.3 ps                      146.3 ps run 22, routed and extracted
 ============= ====================================== ======== =============================
 
 Port budgets
@@ -79,37 +80,47 @@ register, its wire to the pin and the margins. Every port is driven by a
 minimum delay outside is 0 on every port. In shift mode every port has 4 ns
 outside and 6 ns inside.
 
-===================================== =========== ======== ======== ===============================================
-interface                             clock       outside  inside   measured at the port registers
-===================================== =========== ======== ======== ===============================================
-reference responses and credits in    ``clk``     613 ps   330 ps   setup met, hold -33.8 ps at FF into lane 2's
-                                                                    response samples (run 19, sign-off); run 15:
-                                                                    setup -11.8 ps at SS on 45 endpoints
-reference requests out                ``clk``     613 ps   330 ps   not yet measured
-shapes, results, ``rst_n``            ``clk``     420 ps   523 ps   ``rst_n`` to the first reset flop, hold -41.3 ps
-                                                                    at SS (run 13). Setup not yet measured.
-loads, decided motion                 ``clk``     470 ps   473 ps   ``src_valid`` and ``mw_valid`` into the source
-                                                                    and motion bank gates' enables, setup -56.4 and
-                                                                    -32.6 ps at SS with the global router's
-                                                                    parasitics (run 19)
-chains 0 to 14                        ``clk``     377.2 ps 565.8 ps ``scan_in[0]`` to its first flop, hold -15.0 ps
-                                                                    at SS, -32.8 ps at TT, -46.1 ps at FF (run 14)
-register port                         ``csr_clk`` 1600 ps  2400 ps  not yet measured
-chain 15                              ``csr_clk`` 1600 ps  2400 ps  not yet measured
-===================================== =========== ======== ======== ===============================================
+The last column is the margin that the hand-off check found in the timing
+models of run 22 (``make check-handoff``, described under Hand-off views):
+the budget inside less what the model needs from the mean clock arrival,
+for the worst port of each group, at SS and at FF.
+
++---------------------------------------+-------------+----------+----------+-----------------------------------------------+
+| interface                             | clock       | outside  | inside   | hand-off model margin, run 22                 |
++=======================================+=============+==========+==========+===============================================+
+| reference responses and credits in    | ``clk``     | 613 ps   | 330 ps   | setup 92.9 ps at SS (``ref_rsp_data[126]``),  |
+|                                       |             |          |          | hold 30.4 ps at FF (``ref_rsp_data[415]``)    |
++---------------------------------------+-------------+----------+----------+-----------------------------------------------+
+| reference requests out                | ``clk``     | 613 ps   | 330 ps   | 45.9 ps at SS (``ref_req_data[158]``)         |
++---------------------------------------+-------------+----------+----------+-----------------------------------------------+
+| shapes, results, ``rst_n``            | ``clk``     | 420 ps   | 523 ps   | setup 100.5 ps at SS (``res_ready``), hold    |
+|                                       |             |          |          | 68.7 ps at FF (``rst_n``), outputs 298.0 ps   |
+|                                       |             |          |          | at SS (``res_data[84]``)                      |
++---------------------------------------+-------------+----------+----------+-----------------------------------------------+
+| loads, decided motion                 | ``clk``     | 470 ps   | 473 ps   | setup 116.3 ps at SS (``col_valid``), hold    |
+|                                       |             |          |          | 59.7 ps at FF (``col_data[62]``), outputs     |
+|                                       |             |          |          | 199.5 ps at SS (``col_ready``)                |
++---------------------------------------+-------------+----------+----------+-----------------------------------------------+
+| chains 0 to 14                        | ``clk``     | 377.2 ps | 565.8 ps | setup 286.7 ps at SS (``scan_in[4]``), hold   |
+|                                       |             |          |          | 47.1 ps at FF (``scan_in[10]``), outputs      |
+|                                       |             |          |          | 169.8 ps at SS (``scan_out[1]``)              |
++---------------------------------------+-------------+----------+----------+-----------------------------------------------+
+| register port                         | ``csr_clk`` | 1600 ps  | 2400 ps  | setup 2,118.7 ps at SS (``csr_rst_n``), hold  |
+|                                       |             |          |          | 31.2 ps at FF (``csr_req``)                   |
++---------------------------------------+-------------+----------+----------+-----------------------------------------------+
+| chain 15                              | ``csr_clk`` | 1600 ps  | 2400 ps  | setup 2,312.1 ps at SS, hold 42.1 ps at FF    |
++---------------------------------------+-------------+----------+----------+-----------------------------------------------+
 
 The budgets hold only while every port register is clocked close to the
 mean arrival. Sign-off's bar is 5% of the period, 47.15 ps for ``clk``, at
 every corner, and the flow aims at 30 ps.
 
-- On run 19, routed and extracted, the flow's clock report put the worst of
-  1,344 ``clk`` port registers 50.8 ps from the mean and 130 of them beyond
-  30 ps (run 16: 52.0 ps and 121).
-- Sign-off's clock check last ran on run 14. It found 44 of 1,371 ``clk``
-  port registers over the bar at SS, 5 at TT and 3 at FF, the worst the
-  collocated loader's ready flop at 150.7 ps from the mean.
-- On run 15 the worst of 62 ``csr_clk`` port registers was 16.3 ps from the
-  mean.
+- On run 22, routed and extracted, the flow's clock report put the worst of
+  1,344 ``clk`` port registers 37.5 ps from the mean and 23 of them beyond
+  30 ps, and the worst of 62 ``csr_clk`` port registers 4.0 ps from it.
+- Sign-off's clock check on run 22 found 2 of 1,363 ``clk`` port registers
+  over the bar at SS, the worst lane 0's ``candidate_read[3]`` at 60.1 ps
+  from the mean, and none at TT and FF.
 
 The reference channels leave about a third of the cycle inside the block,
 so their capture and launch flops stand in one column along the east edge
@@ -240,7 +251,7 @@ to the M9 straps comes on top and must be budgeted at the chip level.
 item                             figure                               source
 ================================ ==================================== ===============================
 budget inside the block          3% of the supply on each rail        specification
-measured, worst rail             1.91% (13.39 mV)                     run 19, sign-off's drop check
+measured, worst rail             1.77% (12.4 mV, ``VSS``)             run 22, sign-off's drop check
 SRAM power in the analysis       3 mW per 256x128, 2 mW per 256x64    specification
 ================================ ==================================== ===============================
 
@@ -264,8 +275,8 @@ Scan
 
 The block has full scan with 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chain 15 holds the 64 register port flops on ``csr_clk``
-alone, and chains 0 to 14 share the 26,161 flops on ``clk`` (run 15), about
-1,744 each. Every flop is an ``SDFH`` of the kit, which has only an inverted
+alone, and chains 0 to 14 share the 26,608 flops on ``clk`` (run 22), about
+1,774 each. Every flop is an ``SDFH`` of the kit, which has only an inverted
 output, so the data inverts at every flop of a chain, and a pattern must
 allow for each chain's length. The tree stage orders each chain again by clock
 arrival, so the final netlist holds the order.
@@ -278,8 +289,9 @@ arrival, so the final netlist holds the order.
   clocks at the shift period.
 - No chain ends on a synchroniser's first stage.
 - Our own scan shift check shifted all 16 chains through the final netlist
-  of run 15 (26,225 flops). Shift mode met setup on run 15, and its hold
-  misses were those of the functional mode.
+  of run 22 (26,672 flops). In sign-off's run on run 22, shift mode met
+  setup (87.1 ps at SS), and its hold misses were those of the functional
+  mode.
 
 Power by load case
 ------------------
