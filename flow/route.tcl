@@ -49,6 +49,39 @@ if {$step eq "global"} {
   exit
 }
 
+# One incremental route of what a pass has added, resized or moved
+proc route_again {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+
+# Setup and hold on the router's parasitics
+proc report_routed {} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# Each setup pass is bounded, so that endpoints that no move improves cannot hold the stage.
+proc setup_pass {} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
+}
+
+# The hold passes may use the hold cells and see the scan enable free, so that shift paths get
+# their hold cells with the rest, and they keep 30 ps of setup. With none, on run 20, they put
+# hold cells on input and address segments that setup-critical paths share (mw_valid into the
+# motion bank gate's enable, shp_valid into csr.shapes_q, the lanes' collocated address into its
+# bank), and the incremental route after the last pass took those paths from 0 to -116.1 ps.
+proc hold_pass {} {
+  set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $hold_cells
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 12 -setup_margin 30 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $hold_cells
+}
+
 if {$step eq "repair"} {
   load_database $build_dir/4_1_balance.odb
   set ::clock_tree_built 1
@@ -69,9 +102,7 @@ if {$step eq "repair"} {
   # and more than 40 minutes.
   if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
     repair_design -slew_margin 20 -cap_margin 10
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
+    route_again
 
     # USEFUL SKEW AT CLOCK GATES
     # Run 19's worst extracted paths ended at clock gate enables (lane 2's list entry gates, the
@@ -88,48 +119,25 @@ if {$step eq "repair"} {
     source $flow_dir/$block_name/gate_skew.tcl
     detailed_placement
     global_route -end_incremental
-    estimate_parasitics -global_routing
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
+    report_routed
 
-    # Each setup pass is bounded, so that endpoints that no move improves cannot hold the stage.
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-
-    # The hold passes keep 30 ps of setup. With none, on run 20, they put hold cells on input and
-    # address segments that setup-critical paths share (mw_valid into the motion bank gate's
-    # enable, shp_valid into csr.shapes_q, the lanes' collocated address into its bank), and the
-    # incremental route after the last pass took those paths from 0 to -116.1 ps.
-    set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    unset_dont_use $hold_cells
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 12 -setup_margin 30 -verbose
-    set_case_analysis 0 [get_ports scan_en]
-    set_dont_use $hold_cells
+    setup_pass
+    route_again
+    hold_pass
 
     # The hold cells' own wires cost setup that the resizer's estimate misses: on run 17, after
     # the incremental route that placed them, the worst setup slack read -86.9 ps against -31.1
     # before. Setup is repaired once more on the rerouted nets.
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
+    route_again
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
+    setup_pass
 
     # The second setup repair reopened hold on run 19 (scan inputs of lane 1's list builder,
     # -38.9 ps at sign-off), and sign-off read 29 pins over the slew limit at FF. A last hold
-    # pass, which keeps setup, and a slew and capacitance pass close the stage.
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
+    # pass, which keeps setup, and a slew and capacitance pass close the sequence.
+    route_again
     estimate_parasitics -global_routing
-    unset_dont_use $hold_cells
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 12 -setup_margin 30 -verbose
-    set_case_analysis 0 [get_ports scan_en]
-    set_dont_use $hold_cells
+    hold_pass
     repair_design -slew_margin 20 -cap_margin 10
   }
 
@@ -144,22 +152,14 @@ if {$step eq "repair"} {
   # those registers (the list builder's setup gate) read 640.2 ps before that route and 471.1 ps
   # after it; why the figure before the route was that far off was not found. A setup pass on
   # that route, its route, a hold pass that keeps 30 ps of setup and its route took the replay
-  # from -124.5 to -26.1 ps, with hold from -31.2 to -19.8 ps.
+  # from -124.5 to -26.1 ps, with hold from -31.2 to -19.8 ps (run 23: -14.8 ps and -25.4 ps).
   if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
     global_route -end_incremental
+    report_routed
+    setup_pass
+    route_again
     estimate_parasitics -global_routing
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    unset_dont_use $hold_cells
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 12 -setup_margin 30 -verbose
-    set_case_analysis 0 [get_ports scan_en]
-    set_dont_use $hold_cells
+    hold_pass
     global_route -start_incremental
     detailed_placement
   }
