@@ -26,7 +26,10 @@ repair at global route, built by one ``make signoff`` on 14 threads.
 Run 21 (the restitch fix on run 20's placement) was stopped in its repair
 and left no row. Run 22 is the RTL of commit 303605e (the dispatch, reset,
 collocated decode and lane rate repairs) with the same flow, built from
-synthesis on 12 threads and measured by one whole sign-off run.
+synthesis on 12 threads and measured by one whole sign-off run. Run 23 is
+run 22's balanced database through the repair at global route with a setup
+and a hold pass on its last route (commit 8e55b49), on 12 threads; its
+sign-off row is sign-off's slack check alone.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -85,4 +88,7 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 22  global    3      -104.3     -2.6       -31.1     0          n/a    31,863       Run 22
 22  detail    3      -103.3     -6.6       -29.6     0          0      31,863       Run 22
 22  sign-off  3      -103.3     -6.9       -29.6     n/a        0      31,863       Run 22
+23  global    3      -14.8      -0.1       -25.4     0          n/a    31,910       Run 23
+23  detail    3      -53.2      -3.6       -16.5     0          0      31,910       Run 23
+23  sign-off  3      -53.2      -4.9       -8.2      n/a        n/a    31,910       Run 23
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

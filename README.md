@@ -19,11 +19,21 @@ Its layout, run 22, was built from synthesis to a clean detailed route, and
 one whole sign-off run on it ends SIGNOFF OPEN: 25 checks pass, and slack
 (setup -103.3 ps at SS, hold -29.6 ps at FF), clocks and electrical fail
 and stand in `signoff/pending`. The final netlist is equal to the RTL, and
-DRC, LVS, static drop and power pass.
+DRC, LVS, static drop and power pass. Run 23 takes run 22's balanced
+database through the repair at global route of the current flow (commit
+8e55b49), which adds a setup and a hold pass on its last route; it is
+routed clean and extracted at -53.2 ps setup and -16.5 ps hold at SS.
+Sign-off's slack, electrical, equiv and gatesim checks, run alone on it
+(`signoff run --only`), read setup -53.2 ps at SS (383 endpoints, 4.89 ns
+in all), hold -3.6 ps at SS (one endpoint), met at TT and -8.2 ps at FF (20
+endpoints), 3 pins just over the slew limit at SS and none at FF, and the
+final netlist equal to the RTL. The rest of sign-off and the own checks
+other than the scan enable's and the floorplan check have not run on it,
+so the table below stays run 22's.
 
 ![routed layout of mrg, run 22](runs/mrg_route.png)
 
-The picture is run 22's routed block without the supply mesh (the finishing
+The picture is run 23's routed block without the supply mesh (the finishing
 stage's picture, reduced to 64 colours). The source pair and the two motion
 pairs stand along the north edge, each pair's pins facing its channel, with
 the collocated bank under the source pair and the three lanes to the east
@@ -88,16 +98,22 @@ Open (each with its cause in `signoff/pending` and the run records):
 
 - Setup (-103.3 ps at SS on run 22). The repair at global route met setup
   on the router's figures in every pass, and its last incremental route
-  took lane 0's history copies back to -104.3 ps.
+  took lane 0's history copies back to -104.3 ps. The flow now ends that
+  stage with a setup pass and a hold pass on its last route, each routed
+  again (commit 8e55b49). Run 23, run 22's balanced database through the
+  new stage, reads -14.8 ps, -0.12 ns and hold -25.4 ps at global route,
+  and -53.2 ps, -3.65 ns and hold -16.5 ps extracted after its clean
+  detailed route; the five worst endpoints are the history table's own
+  registers (runs/r23-last-route-passes.rst).
 - Hold (-29.6 ps at FF on run 22), hold cells (11,205) and clock skew
   (142.1 ps late skew; 2 port registers over the bar at SS; 1 clock pin
   over 60 ps of slew at TT).
 - Slew at SS and FF (16 pins just over 0.32 ns on run 22).
 - The floorplan check fails on the routed block's utilisation (58.92%
   against 53% + 4).
-- The first detailed-route pass leaves about 53,000 violations against a
-  target of about 5,000, and run 22's route took 1 h 34 min against 90
-  minutes.
+- The first detailed-route pass leaves 40,860 violations on run 23 (53,060
+  on run 22) against a target of about 5,000, and the route took 1 h 57 min
+  on run 23 (1 h 34 min on run 22) against 90 minutes.
 - The whole sign-off run took 8,138 s on run 22, most of it the constraint
   audit, one mode after the other on one thread.
 - Release 1.0 has not been cut, and `signoff run --release` has not run.
@@ -120,7 +136,9 @@ stage key holds `THREADS`, so a call with another thread count rebuilds from
 synthesis. Run 22 took 2 minutes for synthesis, 23 for
 placement, 13 for the tree stage, 9 for global routing with the balance and
 39 for the repair on the router's parasitics, 100 for detailed routing and
-5 for finishing, on 12 threads beside short bench and mutant runs. The
+5 for finishing, on 12 threads beside short bench and mutant runs. On run
+23 the repair with its passes on the last route took 62 minutes and the
+detailed route 117, on 12 threads. The
 whole sign-off run on run 22 took 8,138 s (2 h 16 min): the checks of the
 RTL and the netlist ended within 11 minutes and slack, electrical,
 placement and macros within 32, while the constraint audit ran one mode
