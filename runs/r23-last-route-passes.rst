@@ -121,4 +121,7 @@ Own checks on the final database: the scan enable's shift timing passes
 floorplan check fails on utilisation alone (59.00% against 53% + 4).
 
 Not run on run 23: the rest of sign-off, the scan shift, four-state,
-power and gating checks, the power table and the hand-off check.
+power and gating checks, the power table and the hand-off check. Sign-off's
+clocks check was started alone beside the others and stopped after 31
+minutes, still in the constraint audit of the first mode, which it runs
+first (about 45 minutes a mode on run 22).
