@@ -15,7 +15,8 @@ current RTL (commit 303605e, with two assertions written again in commit
 the RTL of run 20 (a shape that could wait in the dispatcher without bound,
 a result let out by a one-cycle core reset, the collocated motion decode,
 and the lane rate at five lanes), and the shift mode now times `scan_en`.
-Its layout, run 22, was built from synthesis to a clean detailed route, and
+Its layout, run 22, was built from synthesis to a clean detailed route
+with the flow as it stands at commit 7a200a7, and
 one whole sign-off run on it ends SIGNOFF OPEN: 25 checks pass, and slack
 (setup -103.3 ps at SS, hold -29.6 ps at FF), clocks and electrical fail
 and stand in `signoff/pending`. The final netlist is equal to the RTL, and
@@ -31,7 +32,7 @@ final netlist equal to the RTL. The rest of sign-off and the own checks
 other than the scan enable's and the floorplan check have not run on it,
 so the table below stays run 22's.
 
-![routed layout of mrg, run 22](runs/mrg_route.png)
+![routed layout of mrg, run 23](runs/mrg_route.png)
 
 The picture is run 23's routed block without the supply mesh (the finishing
 stage's picture, reduced to 64 colours). The source pair and the two motion
@@ -100,17 +101,22 @@ Open (each with its cause in `signoff/pending` and the run records):
   on the router's figures in every pass, and its last incremental route
   took lane 0's history copies back to -104.3 ps. The flow now ends that
   stage with a setup pass and a hold pass on its last route, each routed
-  again (commit 8e55b49). Run 23, run 22's balanced database through the
+  again (commit 8e55b49; commit 921437b writes the stage's repeated steps
+  as procs with the same commands, a form that has not run). Run 23, run 22's balanced database through the
   new stage, reads -14.8 ps, -0.12 ns and hold -25.4 ps at global route,
   and -53.2 ps, -3.65 ns and hold -16.5 ps extracted after its clean
-  detailed route; the five worst endpoints are the history table's own
-  registers (runs/r23-last-route-passes.rst).
-- Hold (-29.6 ps at FF on run 22), hold cells (11,205) and clock skew
-  (142.1 ps late skew; 2 port registers over the bar at SS; 1 clock pin
-  over 60 ps of slew at TT).
-- Slew at SS and FF (16 pins just over 0.32 ns on run 22).
-- The floorplan check fails on the routed block's utilisation (58.92%
-  against 53% + 4).
+  detailed route, and sign-off's slack check -53.2 ps on 383 endpoints; the
+  five worst endpoints are the history table's own registers
+  (runs/r23-last-route-passes.rst).
+- Hold (-29.6 ps at FF on run 22; -3.6 ps at SS and -8.2 ps at FF on run
+  23), hold cells (11,205 on run 22) and clock skew (142.1 ps late skew on
+  run 22, 143.6 ps on run 23; 2 port registers over the bar at SS and 1
+  clock pin over 60 ps of slew at TT on run 22; sign-off's clocks check has
+  not run on run 23).
+- Slew at SS and FF (16 pins just over 0.32 ns on run 22, 3 at SS on run
+  23).
+- The floorplan check fails on the routed block's utilisation (58.92% on
+  run 22, 59.00% on run 23, against 53% + 4).
 - The first detailed-route pass leaves 40,860 violations on run 23 (53,060
   on run 22) against a target of about 5,000, and the route took 1 h 57 min
   on run 23 (1 h 34 min on run 22) against 90 minutes.
