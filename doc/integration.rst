@@ -177,10 +177,10 @@ Only this port crosses between the clocks, by a four-phase level handshake:
   under the other.
 
 The port takes a new request only after it has seen the acknowledge level
-low for two ``csr_clk`` cycles. An access also waits while a shape waits in
+low for two ``csr_clk`` cycles. A write also waits while a shape waits in
 the dispatcher for a lane or ``shp_ready`` is high, and ``shp_ready`` drops
-while an access waits, so that every shape copies the registers as they
-stood when it was accepted. A host that needs a new register value for a
+while a write waits, so that every shape copies the registers as they
+stood when it was accepted. A read does not wait. A host that needs a new register value for a
 shape therefore waits for the write's ``csr_ack`` before it offers the
 shape.
 

@@ -371,7 +371,7 @@ stage has been sent, and every prediction beat of the shape before has
 arrived. The shapes then move on together. A shape's prediction requests
 start only while the lane owes fewer than two results, so a result always has
 room when its beats come back. A new shape enters list build at the start of
-a slot, in the next four cycles while the list stage is still empty, or at
+a slot, in the next six cycles while the list stage is still empty, or at
 once into an idle lane. A shape that already waits in the dispatcher when a
 slot of 24 cycles, or of 23 on a debt, ends enters at the start of the next
 slot. After a slot that runs over, it may enter in the next three cycles
@@ -421,18 +421,19 @@ Dispatch
 The dispatcher accepts a shape only into a lane that can take it, at most one
 shape every two cycles, so lanes start at least two cycles apart. It chooses
 the lowest-numbered enabled lane that can take a shape in that cycle, except
-that a lane in slot cycles 2 to 4 with an empty list stage goes before the
+that a lane in slot cycles 4 to 6 with an empty list stage goes before the
 others, because its entry window is about to close. The shape port's ready
 is registered, so it rises only for an enabled lane that will still take a
 shape two and three cycles later. An accepted shape enters
 a lane in the cycle after its acceptance, or in the second cycle after it
 when a decided-motion write with ``hist`` = 1 comes with it, whatever
 ``res_ready``, the fetch unit and the register port do. While no lane can
-take a shape, while a source or collocated load beat or a register access
+take a shape, while a source or collocated load beat or a register write
 waits, or while the block is in reset, ``shp_ready`` is low. A register
-access is performed only in a cycle with ``shp_ready`` low and no shape
+write is performed only in a cycle with ``shp_ready`` low and no shape
 waiting for a lane, so ``lane_enable`` never changes under an accepted
-shape.
+shape. A register read changes nothing and is performed as soon as the core
+sees it, so reads never hold up shapes.
 
 Stores and ordering
 -------------------

@@ -66,7 +66,7 @@ module mrg #(
   logic [84:0]            history_motion;
   logic                   shape_accepted;
   logic                   shape_waiting;
-  logic                   access_waiting;
+  logic                   write_waiting;
   logic                   result_sent;
 
   logic                   write_held;
@@ -158,7 +158,7 @@ module mrg #(
     .quiet          (|reset_tree),
     .shape_waiting  (shape_waiting),
     .shape_ready    (shp_ready),
-    .access_waiting (access_waiting),
+    .write_waiting  (write_waiting),
     .scan_en        (scan_en),
     .lane_busy      (lane_busy),
     .shape_accepted (shape_accepted),
@@ -177,7 +177,7 @@ module mrg #(
     .rst                   (unit_reset[RESET_DISPATCH]),
     .reset_next            (reset_next),
     .scan_en               (scan_en),
-    .access_waiting        (access_waiting),
+    .write_waiting         (write_waiting),
     .shp_valid             (shp_valid),
     .shp_data              (shp_data),
     .shp_ready             (shp_ready),

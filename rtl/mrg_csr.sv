@@ -21,7 +21,7 @@ module mrg_csr #(
   input  logic             quiet,
   input  logic             shape_waiting,  // a shape waits in the dispatcher for a lane
   input  logic             shape_ready,    // shp_ready
-  output logic             access_waiting,
+  output logic             write_waiting,
   input  logic             scan_en,
   input  logic [LANES-1:0] lane_busy,
   input  logic             shape_accepted,
@@ -60,6 +60,7 @@ module mrg_csr #(
   logic              count_clk;
   logic              request_seen;
   logic              ack_level_q;
+  logic              access_waiting;
   logic              perform;
   logic [31:0]       read_value;
   logic [31:0]       read_hold_q;
@@ -138,11 +139,12 @@ module mrg_csr #(
 
   // CORE HANDSHAKE
   // The synchronizer and the acknowledge level ignore rst_n, so a request is
-  // performed once and acknowledged once across a core reset. An access also
+  // performed once and acknowledged once across a core reset. A write also
   // waits while a shape waits for a lane and while shp_ready is high, so no
-  // shape is accepted in the cycle of the access, and every shape copies
+  // shape is accepted in the cycle of the write, and every shape copies
   // lambda, the rates, the history table and lane_enable as they stood when
-  // it was accepted. The dispatcher drops shp_ready while an access waits.
+  // it was accepted. The dispatcher drops shp_ready while a write waits. A
+  // read changes nothing and is performed at once.
   mrg_sync request_sync (
     .clk (clk),
     .d   (request_level_q),
@@ -150,7 +152,8 @@ module mrg_csr #(
   );
 
   assign access_waiting = request_seen && !ack_level_q;
-  assign perform = access_waiting && !quiet && !shape_waiting && !shape_ready;
+  assign write_waiting = access_waiting && request_write_q;
+  assign perform = access_waiting && !quiet && !(request_write_q && (shape_waiting || shape_ready));
 
   always_ff @(posedge clk) begin
     ack_level_q <= request_seen && (ack_level_q || perform);

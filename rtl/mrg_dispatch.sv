@@ -6,7 +6,7 @@ module mrg_dispatch #(
   input  logic             rst,
   input  logic             reset_next,
   input  logic             scan_en,
-  input  logic             access_waiting,   // a register access waits to be performed
+  input  logic             write_waiting,    // a register write waits to be performed
 
   // SHAPE PORT
   input  logic             shp_valid,
@@ -110,8 +110,8 @@ module mrg_dispatch #(
   // enter at most every other cycle. Such a lane takes a shape two and three
   // cycles later. A shape accepted with a history write is handed over one
   // cycle late, so every accepted shape enters a lane one or two cycles after
-  // its acceptance. Ready also stays low while a register access waits, and
-  // the access is performed only with ready low and no shape held, so
+  // its acceptance. Ready also stays low while a register write waits, and
+  // the write is performed only with ready low and no shape held, so
   // lane_enable never changes between a lane's promise and the hand-off.
   always_ff @(posedge clk) begin
     ready_q <= !reset_next
@@ -119,7 +119,7 @@ module mrg_dispatch #(
                && (!held_q || handoff)
                && !source_held_next
                && !colloc_held_next
-               && !access_waiting
+               && !write_waiting
                && |(lane_open_ahead & lane_enable & ~shape_valid);
   end
 

@@ -151,8 +151,10 @@ module mrg_lane #(
   // done, the slot ends in the next cycle whatever res_ready and the fetch
   // unit do, so the shape can be called for then and enter in slot cycle 0.
   // A slot that may end on a debt sends its requests a cycle earlier and
-  // calls in slot cycle 21 instead.
-  localparam logic [4:0] ENTRY_CYCLES = 5'd5;
+  // calls in slot cycle 21 instead. The entry window is seven cycles long, so
+  // that of two lanes whose slots start in the same cycle the second still
+  // gets a shape when a history write delays the first one's hand-off.
+  localparam logic [4:0] ENTRY_CYCLES = 5'd7;
 
   // A slot that runs over its 24 cycles leaves a debt, and each following
   // slot may then end at 23 cycles until it is paid, so that a lane keeps one
@@ -219,7 +221,7 @@ module mrg_lane #(
                        & (~list_valid | (list_done & source_done_q)) & template_done & prediction_done & tail_done);
   // Open but no longer open ahead, from registers alone, so that the
   // dispatcher's lane choice stays off the slot-end terms
-  assign entry_closing = ~list_valid & ~idle & (slot_cycle >= 5'd2) & (slot_cycle < ENTRY_CYCLES);
+  assign entry_closing = ~list_valid & ~idle & (slot_cycle >= ENTRY_CYCLES - 5'd3) & (slot_cycle < ENTRY_CYCLES);
   assign busy = ~idle | (results_owed != 2'd0) | (credits != CREDITS_FULL) | sorter_busy;
 
   always_ff @(posedge lane_clock) begin
