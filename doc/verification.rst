@@ -23,19 +23,53 @@ traffic it drives these directed cases:
   14 and 15, and compares the template request and the result entry with
   fixed values (0x243 gives a request ``mvx`` of 560 and motion 8960).
 
-The same bench also runs with five lanes (``make bench-lanes``, in
-``make ci``), which sign-off's bench never builds, in five runs:
-``workload`` and ``stalls``, ``handoff`` (decided-motion writes with
-``hist`` = 1 in every cycle, with ``res_ready`` held low for spells and then
-with round trips of 30 to 60 cycles, seeds 23 and 30) and ``lane_rate``
+The same bench also runs at other lane counts (``make bench-lanes``, in
+``make ci``). Sign-off's bench never builds five or four lanes. With five
+lanes it runs ``workload`` and ``stalls``, ``handoff`` (decided-motion writes
+with ``hist`` = 1 in every cycle, with ``res_ready`` held low for spells and
+then with round trips of 30 to 60 cycles, seeds 23 and 30), ``lane_rate``
 (ten-candidate shapes back to back, round trip 16, credits after 14, a write
-offered in every cycle with 90% of them to words that recent shapes read,
-seed 4). ``lane_rate`` measures every lane on its own over 600 shapes and
-fails when a lane is more than 7 cycles, the debt limit, behind one shape
-every 24 cycles. The count runs from each shape's first request, which the
-credits can move by a cycle, so the bound is not exact: seed 3, which is
-not in the list, reads lane 2 8 cycles behind over 600 shapes and 7 over
-2,000.
+offered in every cycle with 90% of them to words that the last shape read,
+seed 4), ``write_stream`` (seed 9) and ``status_reads`` (seed 1). With four
+lanes it runs ``write_stream`` (seed 19) and ``status_reads`` (seed 3), and
+with three lanes ``write_stream`` (seed 10) and ``status_reads`` (seed 9).
+
+- ``write_stream`` is ``lane_rate`` over 3,000 shapes with left and above
+  always available, 30% of the writes with ``hist`` = 1, and the targeted
+  writes spread over the words that the last twelve shapes read.
+- ``status_reads`` sends the same shapes with no writes while the host reads
+  ``STATUS`` without a break, each read raised in the ``csr_clk`` cycle after
+  the acknowledge of the one before.
+
+These runs measure every lane on its own from the first request of each
+shape and fail when a lane is more than 7 cycles, the debt limit, behind one
+shape every 24 cycles. Each lane's longest gap between first requests is
+printed as well, so a slot that passes without a shape shows as a gap of
+about 48 cycles. The count runs from each shape's first request, which the
+credits can move by a cycle, so the bound is not exact: ``lane_rate`` seed 3,
+which is not in the list, reads lane 2 8 cycles behind over 600 shapes and 7
+over 2,000.
+
+On the current RTL every ``write_stream`` and ``status_reads`` run in the
+list fails, each by whole slots lost in one lane, and the bench never leaves
+the shape port idle in them:
+
+===== ================= ==== ================ ====== ===========
+lanes run               lane cycles per shape behind longest gap
+===== ================= ==== ================ ====== ===========
+5     write_stream 9    4    24.122           72     70
+5     status_reads 1    4    24.408           238    49
+4     write_stream 19   3    24.065           48     47
+4     status_reads 3    3    24.065           48     48
+3     write_stream 10   2    24.020           20     47
+3     status_reads 9    2    24.049           48     48
+===== ================= ==== ================ ====== ===========
+
+Over seeds 1 to 24, ``write_stream`` fails 17 times with five lanes, 6 with
+four and once with three, and ``status_reads`` 22, 11 and 9 times. Three
+lanes therefore lose slots too. The three-lane runs stay out of sign-off's
+list while they fail, since sign-off's bench passes only when every run in
+its list does.
 
 Sign-off's mutant check on the current RTL catches 28 of 30 mutants and 19
 of 20 in control logic. The survivors change nothing at the ports:

@@ -205,6 +205,7 @@ module mrg_tb;
   int lane_starts [LANES];               // first requests of shapes in the measured window
   int lane_first_start [LANES];
   int lane_last_start [LANES];
+  int lane_longest_gap [LANES];
 
   // result port
   int last_ready_low;
@@ -268,12 +269,15 @@ module mrg_tb;
   int write_hist_percent;
   int write_target_percent;
   int recent_reads [$];
+  int recent_read_counts [$];
+  int recent_read_shapes;                // shapes whose motion reads the targeted writes choose from
   bit block_hist_writes;
   int beat_log_cycle [$];
   int beat_log_store [$];
   int beat_log_address [$];
 
   // register port
+  bit status_polling;
   csr_access csr_queue [$];
   csr_access csr_active;
   int csr_cycle_count;
@@ -578,7 +582,16 @@ module mrg_tb;
     inflight[tag] = record;
     nibble_owner[tag[3:0]] = record;
     accepted_total++;
-    model.motion_reads(record.shape, recent_reads);
+    begin
+      int reads [$];
+      model.motion_reads(record.shape, reads);
+      foreach (reads[i])
+        recent_reads.push_back(reads[i]);
+      recent_read_counts.push_back(reads.size());
+      while (recent_read_counts.size() > recent_read_shapes)
+        repeat (recent_read_counts.pop_front())
+          void'(recent_reads.pop_front());
+    end
   endfunction
 
   // A lane's stages move on together once a slot of SLOT cycles ends, or of
@@ -742,8 +755,12 @@ module mrg_tb;
             owner.alive[0] = 1;
           end
           check_slot_spacing(owner, l);
-          if (lane_starts[l] == 0)
+          if (lane_starts[l] == 0) begin
             lane_first_start[l] = cycle;
+            lane_longest_gap[l] = 0;
+          end else if (cycle - lane_last_start[l] > lane_longest_gap[l]) begin
+            lane_longest_gap[l] = cycle - lane_last_start[l];
+          end
           lane_last_start[l] = cycle;
           lane_starts[l]++;
           check_waiting_entry(owner, l);
@@ -1631,7 +1648,9 @@ module mrg_tb;
     wait_cycles(2 * SLOT);
     for (int l = 0; l < LANES; l++)
       lane_starts[l] = 0;
+    starved_cycles = 0;
     wait_shapes_sent(count * 40);
+    $display("%s: shape port left idle by the bench in %0d cycles", label, starved_cycles);
     for (int l = 0; l < LANES; l++) begin
       int behind;
       if (lane_starts[l] < 2) begin
@@ -1639,8 +1658,9 @@ module mrg_tb;
         continue;
       end
       behind = lane_last_start[l] - lane_first_start[l] - SLOT * (lane_starts[l] - 1);
-      $display("%s: lane %0d %0d shapes, %0.3f cycles per shape, %0d cycles behind", label, l, lane_starts[l] - 1,
-               real'(lane_last_start[l] - lane_first_start[l]) / real'(lane_starts[l] - 1), behind);
+      $display("%s: lane %0d %0d shapes, %0.3f cycles per shape, %0d cycles behind, longest gap %0d cycles", label, l,
+               lane_starts[l] - 1, real'(lane_last_start[l] - lane_first_start[l]) / real'(lane_starts[l] - 1), behind,
+               lane_longest_gap[l]);
       if (behind > DEBT_LIMIT)
         fail($sformatf("%s: lane %0d is %0d cycles behind one shape every %0d cycles, more than %0d", label, l, behind,
                        SLOT, DEBT_LIMIT));
@@ -2115,6 +2135,34 @@ module mrg_tb;
     measured_lanes(600, 24, "lane rate");
   endtask
 
+  // Full lists with left and above open, a write offered in every cycle to
+  // words that the last twelve shapes read, and history writes among them
+  task automatic test_write_stream();
+    set_fetch(16, 16, 14, 14);
+    bring_up(16'h0100, 1023);
+    shape_style = "full_open";
+    write_rate_percent = 100;
+    write_hist_percent = 30;
+    write_target_percent = 90;
+    recent_read_shapes = 12;
+    measured_lanes(3000, 24, "write stream");
+  endtask
+
+  // The same lists with no writes while the host reads STATUS back to back,
+  // each read raised in the csr_clk cycle after the last one's acknowledge
+  task automatic test_status_reads();
+    set_fetch(16, 16, 14, 14);
+    bring_up(16'h0100, 1023);
+    shape_style = "full_open";
+    status_polling = 1;
+    fork
+      while (status_polling)
+        csr_read_wait(ADDR_STATUS);
+    join_none
+    measured_lanes(3000, 24, "status reads");
+    status_polling = 0;
+  endtask
+
   task automatic test_regs();
     bring_up(16'h0010, 1023);
 
@@ -2275,6 +2323,8 @@ module mrg_tb;
     last_accept_offer_since = 0;
     shape_offer_since = 0;
     entries_judged = 0;
+    recent_read_shapes = 1;
+    status_polling = 0;
     finish_bound = 0;
     finish_count = 0;
     $display("mrg_tb test=%s seed=%0d", test_name, seed);
@@ -2293,6 +2343,8 @@ module mrg_tb;
       "regs": test_regs();
       "handoff": test_handoff();
       "lane_rate": test_lane_rate();
+      "write_stream": test_write_stream();
+      "status_reads": test_status_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -279,6 +279,10 @@ package mrg_tb_pkg;
         max_field = chance(80) ? 4'(range(1, 4)) : 4'(range(0, 15));
       end else if (style == "full") begin
         max_field = 4'd10;
+      end else if (style == "full_open") begin
+        max_field = 4'd10;
+        left_ok = 1;
+        above_ok = 1;
       end else if (style == "corner") begin
         x = 0;
         y = 0;

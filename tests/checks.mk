@@ -60,12 +60,21 @@ power-table:
 	  --note "$(POWER_NOTE)" --out $(CHECKS_DIR)/power_table --table doc/power_table.rst 2>&1 \
 	  | tee $(CHECKS_DIR)/power_table.log
 
-# FIVE-LANE BENCH
-# The bench at the largest lane count, which the sign-off bench (the RTL's default of three) never
-# builds. Each entry is one run's plusargs.
+# LANE BENCH
+# The bench at five and four lanes, which the sign-off bench (the RTL's default of three) never
+# builds, and three-lane runs that sign-off's list does not hold. Each entry is one run's plusargs.
+# Every lane count runs even when another fails, and the target fails if any run did.
 LANES_BENCH_DIR ?= build/bench_lanes5
-LANES_BENCH_RUNS ?= "+test=workload +seed=21" "+test=stalls +seed=22" "+test=handoff +seed=23" "+test=handoff +seed=30" "+test=lane_rate +seed=4"
+LANES_BENCH_RUNS ?= "+test=workload +seed=21" "+test=stalls +seed=22" "+test=handoff +seed=23" "+test=handoff +seed=30" "+test=lane_rate +seed=4" "+test=write_stream +seed=9" "+test=status_reads +seed=1"
+LANES4_BENCH_DIR ?= build/bench_lanes4
+LANES4_BENCH_RUNS ?= "+test=write_stream +seed=19" "+test=status_reads +seed=3"
+LANES3_BENCH_DIR ?= build/bench_lanes3
+LANES3_BENCH_RUNS ?= "+test=write_stream +seed=10" "+test=status_reads +seed=9"
 
 .PHONY: bench-lanes
 bench-lanes:
-	python3 tests/bench_lanes/run.py --lanes 5 --out $(LANES_BENCH_DIR) --threads $(THREADS) $(LANES_BENCH_RUNS)
+	status=0; \
+	python3 tests/bench_lanes/run.py --lanes 5 --out $(LANES_BENCH_DIR) --threads $(THREADS) $(LANES_BENCH_RUNS) || status=1; \
+	python3 tests/bench_lanes/run.py --lanes 4 --out $(LANES4_BENCH_DIR) --threads $(THREADS) $(LANES4_BENCH_RUNS) || status=1; \
+	python3 tests/bench_lanes/run.py --lanes 3 --out $(LANES3_BENCH_DIR) --threads $(THREADS) $(LANES3_BENCH_RUNS) || status=1; \
+	exit $$status

@@ -60,7 +60,7 @@ all.
 | DRC, LVS | clean | pass | sign-off's drc and lvs checks |
 | static drop | at most 3% of the supply | 1.67% on VDD (11.7 mV), 1.77% on VSS (12.4 mV) | sign-off's ir check |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
-| lane rate at five lanes | one shape every 24 cycles on average in every lane | 24.000 to 24.003 cycles per shape in every lane over 3,000 shapes with a steady write stream | five-lane bench `test=lane_rate`, seed 4 |
+| lane rate at three to five lanes | one shape every 24 cycles on average in every lane | missed on the RTL of commit 21aced2: over 3,000 shapes with five lanes one lane falls 72 cycles behind under a steady write stream (24.122 cycles per shape) and 238 under back-to-back `STATUS` reads (24.408); four and three lanes lose whole slots too (up to 48 cycles behind); 24.018 at worst in `test=lane_rate` (600 shapes, five lanes) | lane bench `test=write_stream` and `test=status_reads` |
 | shape hand-off | bounded | every accepted shape enters a lane one or two cycles after acceptance, asserted in every bench run | bench |
 | scan enable in shift mode | timed, 4 ns outside at 10 ns | 26,869 of 26,869 pins timed, setup 3,891.8 ps at SS, hold 14.6 ps at FF | `make check-scan-enable` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
@@ -122,6 +122,10 @@ Open (each with its cause in `signoff/pending` and the run records):
   on run 23 (1 h 34 min on run 22) against 90 minutes.
 - The whole sign-off run took 8,138 s on run 22, most of it the constraint
   audit, one mode after the other on one thread.
+- The lane rate: under a steady write stream or back-to-back `STATUS`
+  reads a lane loses whole slots when its entry window passes without a
+  shape, with three, four and five lanes. Six of the eleven runs of
+  `make bench-lanes` fail on it (`doc/verification.rst`).
 - Release 1.0 has not been cut, and `signoff run --release` has not run.
 
 ## Build
@@ -165,10 +169,10 @@ signed off.
 ## Test
 
 `make ci` (what `.ci/run` calls) runs `signoff run signoff/mrg.toml --only
-lock,design,bench,coverage,mutants`, the same bench built with five lanes
-(`make bench-lanes`, five runs, which sign-off's three-lane bench never
-builds), the flow through placement (which fails
-on an unconstrained endpoint, a constraint that matches nothing, an illegal
+lock,design,bench,coverage,mutants`, the same bench built with five and
+four lanes, which sign-off's three-lane bench never builds, and three-lane
+rate runs that its list does not hold yet (`make bench-lanes`, eleven runs),
+the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan check. The bench, the mutant survivors
 and the netlist runs are described in the Verification note
