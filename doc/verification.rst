@@ -50,28 +50,31 @@ credits can move by a cycle, so the bound is not exact: ``lane_rate`` seed 3,
 which is not in the list, reads lane 2 8 cycles behind over 600 shapes and 7
 over 2,000.
 
-On the current RTL every ``write_stream`` and ``status_reads`` run in the
-list fails, each by whole slots lost in one lane, and the bench never leaves
-the shape port idle in them:
+On the current RTL every run in the list passes, and the bench never leaves
+the shape port idle in them. The worst lane of each new run:
 
-===== ================= ==== ================ ====== ===========
-lanes run               lane cycles per shape behind longest gap
-===== ================= ==== ================ ====== ===========
-5     write_stream 9    4    24.122           72     70
-5     status_reads 1    4    24.408           238    49
-4     write_stream 19   3    24.065           48     47
-4     status_reads 3    3    24.065           48     48
-3     write_stream 10   2    24.020           20     47
-3     status_reads 9    2    24.049           48     48
-===== ================= ==== ================ ====== ===========
+===== ================= ================ ======
+lanes run               cycles per shape behind
+===== ================= ================ ======
+5     write_stream 9    24.007           4
+5     status_reads 1    24.005           3
+4     write_stream 19   24.003           2
+4     status_reads 3    24.000           0
+3     write_stream 10   24.000           0
+3     status_reads 9    24.000           0
+===== ================= ================ ======
 
-Over seeds 1 to 24, ``write_stream`` fails 17 times with five lanes, 6 with
-four and once with three, and ``status_reads`` 22, 11 and 9 times. Three
-lanes therefore lose slots too. The three-lane runs stay out of sign-off's
-list while they fail, since sign-off's bench passes only when every run in
-its list does.
+Over seeds 1
+to 24 of both runs at three, four and five lanes, 143 of the 144 runs pass
+on the current RTL. The miss is ``write_stream`` seed 5 with five lanes,
+where lane 4 ends 24 cycles behind (24.041 cycles per shape) with no slot
+lost (longest gap 36 cycles). Its list builds under the write stream end
+as late as slot cycle 31, two slots of 32 cycles in a row take the debt to
+its limit of 7, and the cycles beyond the limit are not made up. The seed is
+not in the list. The three-lane runs are in ``make bench-lanes`` and not in
+sign-off's list.
 
-Sign-off's mutant check on the current RTL catches 28 of 30 mutants and 19
+Sign-off's mutant check on the current RTL catches 27 of 30 mutants and 19
 of 20 in control logic. The survivors change nothing at the ports:
 
 - ``|lane_taken`` stuck at 1 in the enable of the motion banks' clock gate,
@@ -87,10 +90,16 @@ of 20 in control logic. The survivors change nothing at the ports:
   when two lanes ask in the same cycle, and lanes start at least two cycles
   apart.
 
-For the last two, a copy of the RTL with the mutation gave port traces equal
-to the unmutated design's in all twelve runs (commit a7faab4; the RTL of
-those places has not changed since). The reset value of lane 1's slot debt,
-a survivor on earlier RTL, is caught in this draw. A survivor of the frozen
+- The reset value of lane 1's slot debt (4 in place of 0). Read from the RTL
+  (not simulated), a lane leaves reset idle with its slot count at 31, where
+  neither the slot end nor the early call reads the debt, and the first
+  shape that enters the idle lane clears the debt, so the value is never
+  used. No port-level test has been found for it. It was caught by an
+  earlier draw on the RTL before the seven-cycle entry window.
+
+For the second and third, a copy of the RTL with the mutation gave port
+traces equal to the unmutated design's in all twelve runs (commit a7faab4;
+the RTL of those places has not changed since). A survivor of the frozen
 RTL, a bit of the lane's early call for a shape, is caught by a check in
 ``test=regs`` that a shape waiting for a busy lane enters at the start of the
 lane's next slot.

@@ -10,27 +10,32 @@ plus rate, and returns the best four. It is hardened as one flat ASAP7
 block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 
 **The block is not signed off, and release 1.0 has not been cut.** The
-current RTL (commit 303605e, with two assertions written again in commit
-21aced2, which leaves the netlist byte-identical) repairs four defects of
-the RTL of run 20 (a shape that could wait in the dispatcher without bound,
-a result let out by a one-cycle core reset, the collocated motion decode,
-and the lane rate at five lanes), and the shift mode now times `scan_en`.
-Its layout, run 22, was built from synthesis to a clean detailed route
-with the flow as it stands at commit 7a200a7, and
-one whole sign-off run on it ends SIGNOFF OPEN: 25 checks pass, and slack
-(setup -103.3 ps at SS, hold -29.6 ps at FF), clocks and electrical fail
-and stand in `signoff/pending`. The final netlist is equal to the RTL, and
-DRC, LVS, static drop and power pass. Run 23 takes run 22's balanced
-database through the repair at global route of the current flow (commit
-8e55b49), which adds a setup and a hold pass on its last route; it is
-routed clean and extracted at -53.2 ps setup and -16.5 ps hold at SS.
-Sign-off's slack, electrical, equiv and gatesim checks, run alone on it
-(`signoff run --only`), read setup -53.2 ps at SS (383 endpoints, 4.89 ns
-in all), hold -3.6 ps at SS (one endpoint), met at TT and -8.2 ps at FF (20
-endpoints), 3 pins just over the slew limit at SS and none at FF, and the
-final netlist equal to the RTL. The rest of sign-off and the own checks
-other than the scan enable's and the floorplan check have not run on it,
-so the table below stays run 22's.
+current RTL (commit 9a3c5b5) gives each lane an entry window of seven
+cycles and performs register reads at once, so that no lane goes a slot
+without a shape under a steady write stream or back-to-back `STATUS` reads,
+with three, four or five lanes. It passes the bench, sign-off's bench,
+coverage, mutant, lock and design checks, and `make bench-lanes`. **It has
+not been laid out.** A build from its synthesis (run 24) was started and
+had reached global placement when this was written (see the run record).
+
+The layout and sign-off figures below are from runs 22 and 23, whose RTL
+(commit 303605e, with two assertions written again in commit 21aced2) is
+the one before the entry-window change; they do not describe the current
+RTL. Run 22 was built from synthesis to a clean detailed route with the
+flow at commit 7a200a7, and one whole sign-off run on it ends SIGNOFF OPEN:
+25 checks pass, and slack (setup -103.3 ps at SS, hold -29.6 ps at FF),
+clocks and electrical fail and stand in `signoff/pending`. Its final
+netlist is equal to its RTL, and DRC, LVS, static drop and power pass. Run
+23 takes run 22's balanced database through the repair at global route of
+the current flow (commit 8e55b49), which adds a setup and a hold pass on
+its last route; it is routed clean and extracted at -53.2 ps setup and
+-16.5 ps hold at SS. Sign-off's slack, electrical, equiv and gatesim
+checks, run alone on it (`signoff run --only`), read setup -53.2 ps at SS
+(383 endpoints, 4.89 ns in all), hold -3.6 ps at SS (one endpoint), met at
+TT and -8.2 ps at FF (20 endpoints), 3 pins just over the slew limit at SS
+and none at FF, and the final netlist equal to its RTL. The rest of
+sign-off and the own checks other than the scan enable's and the floorplan
+check have not run on it, so the table below stays run 22's.
 
 ![routed layout of mrg, run 23](runs/mrg_route.png)
 
@@ -60,12 +65,12 @@ all.
 | DRC, LVS | clean | pass | sign-off's drc and lvs checks |
 | static drop | at most 3% of the supply | 1.67% on VDD (11.7 mV), 1.77% on VSS (12.4 mV) | sign-off's ir check |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
-| lane rate at three to five lanes | one shape every 24 cycles on average in every lane | missed on the RTL of commit 21aced2: over 3,000 shapes with five lanes one lane falls 72 cycles behind under a steady write stream (24.122 cycles per shape) and 238 under back-to-back `STATUS` reads (24.408); four and three lanes lose whole slots too (up to 48 cycles behind); 24.018 at worst in `test=lane_rate` (600 shapes, five lanes) | lane bench `test=write_stream` and `test=status_reads` |
+| lane rate at three to five lanes | one shape every 24 cycles on average in every lane | current RTL, 3,000 shapes: 24.007 cycles per shape at worst under a steady write stream and 24.005 under back-to-back `STATUS` reads with five lanes, 24.003 and 24.000 with four, 24.000 with three, every lane within 4 cycles of one shape every 24; 143 of 144 runs over seeds 1 to 24 pass, and the miss (five lanes, write stream, seed 5) ends 24 cycles behind with its debt at the limit and no slot lost | `make bench-lanes`, `test=write_stream` and `test=status_reads` |
 | shape hand-off | bounded | every accepted shape enters a lane one or two cycles after acceptance, asserted in every bench run | bench |
 | scan enable in shift mode | timed, 4 ns outside at 10 ns | 26,869 of 26,869 pins timed, setup 3,891.8 ps at SS, hold 14.6 ps at FF | `make check-scan-enable` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
 | coverage | 90% of lines and branches | pass | sign-off's coverage check |
-| mutants | sign-off's bars | 28 of 30 caught, 19 of 20 in control logic | sign-off's mutant check |
+| mutants | sign-off's bars | 27 of 30 caught, 19 of 20 in control logic (current RTL) | sign-off's mutant check |
 | cells | about 47,000 (requirement's estimate) | 137,212 at synthesis of run 22 (run 17's RTL: 136,565) (specification's corrected plan: about 136,000); sign-off's size check passes | synthesis |
 | outline | 3:2, 53%, die at most 54,814 um2 | 286.74 x 191.16 um, 54,813 um2, the outline fixed at RTL freeze; the scan netlist fills 53.73% of its core | floorplan stage; sign-off's goals |
 | floorplan check | passes on the routed block | fails on utilisation only, 58.92% against 53% + 4 (placed: passes, 55.15%) | own check |
@@ -122,10 +127,12 @@ Open (each with its cause in `signoff/pending` and the run records):
   on run 23 (1 h 34 min on run 22) against 90 minutes.
 - The whole sign-off run took 8,138 s on run 22, most of it the constraint
   audit, one mode after the other on one thread.
-- The lane rate: under a steady write stream or back-to-back `STATUS`
-  reads a lane loses whole slots when its entry window passes without a
-  shape, with three, four and five lanes. Six of the eleven runs of
-  `make bench-lanes` fail on it (`doc/verification.rst`).
+- The current RTL has not been laid out or signed off; every layout figure
+  here is of the RTL before it.
+- The lane rate under a write stream whose list builds run past the slot:
+  one draw in 24 of `test=write_stream` with five lanes (seed 5, not in the
+  list) ends 24 cycles behind, its debt held at the limit of 7 cycles
+  (`doc/verification.rst`).
 - Release 1.0 has not been cut, and `signoff run --release` has not run.
 
 ## Build
@@ -171,7 +178,7 @@ signed off.
 `make ci` (what `.ci/run` calls) runs `signoff run signoff/mrg.toml --only
 lock,design,bench,coverage,mutants`, the same bench built with five and
 four lanes, which sign-off's three-lane bench never builds, and three-lane
-rate runs that its list does not hold yet (`make bench-lanes`, eleven runs),
+rate runs that its list does not hold (`make bench-lanes`, eleven runs),
 the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan check. The bench, the mutant survivors
