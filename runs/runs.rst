@@ -30,6 +30,9 @@ synthesis on 12 threads and measured by one whole sign-off run. Run 23 is
 run 22's balanced database through the repair at global route with a setup
 and a hold pass on its last route (commit 8e55b49), on 12 threads; its
 sign-off row is sign-off's slack check alone.
+Run 24 is the RTL of commit 9a3c5b5 (the seven-cycle entry window and
+register reads at once) with the flow of run 23, built from synthesis on 12
+threads and stopped unfinished at the end of the session.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -91,4 +94,6 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 23  global    3      -14.8      -0.1       -25.4     0          n/a    31,910       Run 23
 23  detail    3      -53.2      -3.6       -16.5     0          0      31,910       Run 23
 23  sign-off  3      -53.2      -4.9       -8.2      n/a        n/a    31,910       Run 23
+24  place     3      -63.9      -0.4       not run   1 (M6)     n/a    29,867       Run 24
+24  tree      3      -74.9      -0.3       0.0       n/a        n/a    31,322       Run 24
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================

@@ -11,12 +11,14 @@ block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 
 **The block is not signed off, and release 1.0 has not been cut.** The
 current RTL (commit 9a3c5b5) gives each lane an entry window of seven
-cycles and performs register reads at once, so that no lane goes a slot
-without a shape under a steady write stream or back-to-back `STATUS` reads,
-with three, four or five lanes. It passes the bench, sign-off's bench,
-coverage, mutant, lock and design checks, and `make bench-lanes`. **It has
-not been laid out.** A build from its synthesis (run 24) was started and
-had reached global placement when this was written (see the run record).
+cycles and performs register reads at once, so that in the lane bench no
+lane goes a slot without a shape under a steady write stream or
+back-to-back `STATUS` reads, with three, four or five lanes. It passes
+sign-off's bench, coverage, mutant, lock and design checks and
+`make bench-lanes`. **Its layout is unfinished.** A build from its
+synthesis (run 24) was stopped at the end of the session after its clock
+tree stage (-74.9 ps at SS, against -13.6 ps on run 22; run record
+`runs/r24-entry-window.rst`).
 
 The layout and sign-off figures below are from runs 22 and 23, whose RTL
 (commit 303605e, with two assertions written again in commit 21aced2) is
