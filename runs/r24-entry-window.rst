@@ -95,14 +95,18 @@ stage     WNS (ps)   TNS (ns)   hold (ps) area (um2)   utilisation
 ========= ========== ========== ========= ============ ==================
 place     -63.9      -0.36      not run   29,867       56%
 tree      -74.9      -0.27      0.0       31,322       58%
+balance   -251.4     -183.2     -75.2     n/a          n/a
 ========= ========== ========== ========= ============ ==================
 
-Run 22 read -54.0 ps at placement and -13.6 ps after the tree. The five
+Run 22 read -54.0 ps at placement and -13.6 ps after the tree. The
 worst endpoints after the tree are clock-gate enables and lane 0's count of
 owed results: lane 1's root gate (-74.9 ps), the source banks' gate (-53.0
 ps), lane 0's ``results_owed`` (-40.8 ps) and lane 2's root gate (-26.2
-ps). These were not traced further. The latency balance and the repair at
-global route, which set the useful skew at the clock gates, had not run.
+ps). These were not traced further. The latency balance left a late skew of 127.5 ps (insertion 503.9 to 631.4 ps) and
+-251.4 ps (run 22: -275.1 ps, -79.3 ns, hold -152.6 ps), with a total
+negative slack more than twice run 22's, not read further. The repair at
+global route, which sets the useful skew at the clock gates, had started
+when the session ended.
 
 Not run on this RTL: sign-off's equiv, gatesim, rtl and layout checks, and the project's own
 checks (scan shift, scan enable, four-state, power, gating, hand-off). CI

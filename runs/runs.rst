@@ -32,7 +32,7 @@ and a hold pass on its last route (commit 8e55b49), on 12 threads; its
 sign-off row is sign-off's slack check alone.
 Run 24 is the RTL of commit 9a3c5b5 (the seven-cycle entry window and
 register reads at once) with the flow of run 23, built from synthesis on 12
-threads and stopped unfinished at the end of the session.
+threads and stopped in its repair at global route at the end of the session.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.

@@ -16,9 +16,9 @@ lane goes a slot without a shape under a steady write stream or
 back-to-back `STATUS` reads, with three, four or five lanes. It passes
 sign-off's bench, coverage, mutant, lock and design checks and
 `make bench-lanes`. **Its layout is unfinished.** A build from its
-synthesis (run 24) was stopped at the end of the session after its clock
-tree stage (-74.9 ps at SS, against -13.6 ps on run 22; run record
-`runs/r24-entry-window.rst`).
+synthesis (run 24) was stopped at the end of the session in its repair at
+global route (-74.9 ps at SS after the clock tree, against -13.6 ps on run
+22; run record `runs/r24-entry-window.rst`).
 
 The layout and sign-off figures below are from runs 22 and 23, whose RTL
 (commit 303605e, with two assertions written again in commit 21aced2) is
