@@ -85,7 +85,9 @@ module mrg #(
 
   logic [LANES-1:0]       lane_open;
   logic [LANES-1:0]       lane_open_ahead;
-  logic [LANES-1:0]       lane_closing;
+  logic [LANES-1:0]       lane_late;
+  logic [LANES-1:0]       lane_slot_start;
+  logic [LANES*LANES-1:0] slot_older;
   logic [LANES-1:0]       lane_busy;
   logic [LANES-1:0]       shape_valid;
   logic [63:0]            shape_data;
@@ -186,7 +188,9 @@ module mrg #(
     .lane_enable           (lane_enable),
     .lane_open             (lane_open),
     .lane_open_ahead       (lane_open_ahead),
-    .lane_closing          (lane_closing),
+    .lane_late             (lane_late),
+    .slot_start            (lane_slot_start),
+    .slot_older            (slot_older),
     .shape_valid           (shape_valid),
     .shape_data            (shape_data),
     .mo_hold               (mo_hold),
@@ -238,6 +242,7 @@ module mrg #(
     .history_update        (history_update),
     .history_motion        (history_motion),
     .lane_taken            (shape_valid),
+    .slot_older            (slot_older),
     .mo_hold               (mo_hold),
     .mo_pend               (mo_pend),
     .mo_pend_addr          (mo_pend_addr),
@@ -263,6 +268,7 @@ module mrg #(
     .load_held         (source_held),
     .load_accept       (source_accept),
     .load_apply        (source_apply),
+    .slot_older        (slot_older),
     .src_hold          (src_hold),
     .src_pend          (src_pend),
     .src_req           (src_req),
@@ -287,6 +293,7 @@ module mrg #(
     .load_held         (colloc_held),
     .load_accept       (colloc_accept),
     .load_apply        (colloc_apply),
+    .slot_older        (slot_older),
     .col_hold          (col_hold),
     .col_pend          (col_pend),
     .col_req           (col_req),
@@ -329,7 +336,8 @@ module mrg #(
       .quiet            (quiet),
       .open             (lane_open[lane]),
       .open_ahead       (lane_open_ahead[lane]),
-      .entry_closing    (lane_closing[lane]),
+      .entry_late       (lane_late[lane]),
+      .slot_start       (lane_slot_start[lane]),
       .shape_valid      (shape_valid[lane]),
       .shape_held       (shape_waiting),
       .shape_data       (shape_data),

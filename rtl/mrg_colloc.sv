@@ -19,6 +19,7 @@ module mrg_colloc #(
   output logic                 load_apply,
 
   // LANE READS
+  input  logic [LANES*LANES-1:0] slot_older,   // bit a*LANES+b: lane a's slot started before lane b's
   input  logic [LANES-1:0]     col_hold,
   input  logic [LANES-1:0]     col_pend,
   input  logic [LANES-1:0]     col_req,
@@ -39,17 +40,6 @@ module mrg_colloc #(
     return result;
   endfunction
 
-  function automatic logic [LANES-1:0] lanes_after(input logic [LANES-1:0] grant);
-    logic [LANES-1:0] result;
-    logic             seen;
-    seen = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      result[lane] = seen;
-      seen = seen || grant[lane];
-    end
-    return result;
-  endfunction
-
   logic                  load_clk;
   logic                  bank_clk;
   logic                  ready_q;
@@ -58,7 +48,7 @@ module mrg_colloc #(
   logic [7:0]            beat_count;
   logic [LANES-1:0][7:0] read_addr;
   logic [LANES-1:0]      request;
-  logic [LANES-1:0]      after_q;     // lanes after the last winner
+  logic [LANES-1:0]      beaten;
   logic [7:0]            word;
   logic [LANES-1:0]      deliver_q;
 
@@ -89,15 +79,21 @@ module mrg_colloc #(
   assign load_apply = load_held && !shape_before_load && !(|(col_pend & ~col_hold));
 
   // ARBITER
+  // The lane whose slot started first goes first (slot_older), since its
+  // list build has the nearest deadline.
   assign request = col_req & ~col_hold;
 
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      beaten[lane] = 1'b0;
+      for (int other = 0; other < LANES; other++) begin
+        beaten[lane] = beaten[lane] | (request[other] & slot_older[other*LANES+lane]);
+      end
+    end
     if (load_apply) begin
       col_gnt = '0;
-    end else if (|(request & after_q)) begin
-      col_gnt = lowest_one(request & after_q);
     end else begin
-      col_gnt = lowest_one(request);
+      col_gnt = lowest_one(request & ~beaten);
     end
   end
 
@@ -129,15 +125,11 @@ module mrg_colloc #(
     if (rst) begin
       load_held <= 1'b0;
       beat_count <= '0;
-      after_q <= '0;
       deliver_q <= '0;
     end else begin
       load_held <= held_next;
       if (load_apply) begin
         beat_count <= beat_count + 8'd1;
-      end
-      if (|col_gnt) begin
-        after_q <= lanes_after(col_gnt);
       end
       deliver_q <= col_gnt;
     end

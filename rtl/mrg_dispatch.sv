@@ -19,7 +19,9 @@ module mrg_dispatch #(
   input  logic [LANES-1:0] lane_enable,
   input  logic [LANES-1:0] lane_open,
   input  logic [LANES-1:0] lane_open_ahead,
-  input  logic [LANES-1:0] lane_closing,     // open, no longer open ahead
+  input  logic [LANES-1:0] lane_late,        // open for a late shape, after slot cycle 3
+  input  logic [LANES-1:0] slot_start,       // each lane's slot starts again
+  output logic [LANES*LANES-1:0] slot_older, // bit a*LANES+b: lane a's slot started before lane b's
   output logic [LANES-1:0] shape_valid,
   output logic [63:0]      shape_data,
   output logic [LANES-1:0] mo_hold,
@@ -67,7 +69,7 @@ module mrg_dispatch #(
   logic             source_held_next;
   logic             colloc_held_next;
   logic [LANES-1:0] candidates;
-  logic [LANES-1:0] closing;
+  logic [LANES-1:0] late;
   logic             history_current;
   logic             handoff;
 
@@ -94,14 +96,15 @@ module mrg_dispatch #(
   // LANE CHOICE
   // The history table stands as it did at acceptance unless a write that came
   // with or before the shape has yet to update it. Later writes wait for the
-  // shape, so the table can be handed over directly. A lane that is open but
-  // no longer open ahead is in the last cycles of its entry window and goes
-  // first, because it would otherwise go a whole slot without a shape.
+  // shape, so the table can be handed over directly. A lane whose list stage
+  // is still empty after slot cycle 3 goes first, because each further cycle
+  // it waits may run its slot over. Every lane that is open but no longer
+  // open ahead is such a lane.
   assign history_current = !(after_write_q && write_history_pending);
   assign candidates = lane_open & lane_enable;
   assign handoff = held_q && history_current && |candidates;
-  assign closing = candidates & lane_closing;
-  assign shape_valid = handoff ? lowest_one((closing != '0) ? closing : candidates) : '0;
+  assign late = candidates & lane_late;
+  assign shape_valid = handoff ? lowest_one((late != '0) ? late : candidates) : '0;
   assign shape_data = shape_q;
 
   // SHAPE READY
@@ -122,6 +125,32 @@ module mrg_dispatch #(
                && !write_waiting
                && |(lane_open_ahead & lane_enable & ~shape_valid);
   end
+
+  // SLOT ORDER
+  // The stores serve the lane whose slot started first, since its list build
+  // has the nearest deadline. Of lanes whose slots start in the same cycle,
+  // the lower-numbered counts as the older. Until every lane has started a
+  // slot after reset, the lanes that have not are equal and the stores take
+  // the lowest-numbered of them.
+  logic [LANES*LANES-1:0] older_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older_q <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = 0; other < LANES; other++) begin
+          if (slot_start[other] && (!slot_start[lane] || lane < other)) begin
+            older_q[lane*LANES+other] <= lane != other;
+          end else if (slot_start[lane]) begin
+            older_q[lane*LANES+other] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign slot_older = older_q;
 
   // ORDER AGAINST STORE BEATS
   always_ff @(posedge clk) begin
@@ -160,7 +189,7 @@ module mrg_dispatch #(
 
   // CHECKS
   a_handoff: assert property (@(posedge clk) disable iff (rst) !$past(held_q && !handoff) || handoff);
-  a_closing: assert property (@(posedge clk) disable iff (rst) closing == (candidates & ~lane_open_ahead));
+  a_late: assert property (@(posedge clk) disable iff (rst) (candidates & ~lane_open_ahead & ~late) == '0);
   a_ready_enabled: assert property (@(posedge clk) disable iff (rst) !ready_q || lane_enable != '0);
 
 endmodule

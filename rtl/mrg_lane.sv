@@ -11,7 +11,8 @@ module mrg_lane #(
   input  logic         quiet,
   output logic         open,
   output logic         open_ahead,
-  output logic         entry_closing,
+  output logic         entry_late,
+  output logic         slot_start,
   input  logic         shape_valid,
   input  logic         shape_held,     // the dispatcher holds a shape for some lane
   // verilator lint_off UNUSEDSIGNAL
@@ -143,22 +144,26 @@ module mrg_lane #(
   end
 
   // SLOT CONTROL
-  // A shape may also enter an empty list stage in the first cycles of a slot.
-  // The dispatcher registers its ready and holds the shape for one cycle, or
-  // two when a history write came with it, so it raises ready on open_ahead,
-  // which promises that the lane still takes a shape two and three cycles
-  // later. In slot cycle 22, with every request sent and the list build
-  // done, the slot ends in the next cycle whatever res_ready and the fetch
-  // unit do, so the shape can be called for then and enter in slot cycle 0.
-  // A slot that may end on a debt sends its requests a cycle earlier and
-  // calls in slot cycle 21 instead. The entry window is seven cycles long, so
-  // that of two lanes whose slots start in the same cycle the second still
-  // gets a shape when a history write delays the first one's hand-off.
-  localparam logic [4:0] ENTRY_CYCLES = 5'd7;
+  // A shape may also enter an empty list stage in slot cycles 0 to 22, the
+  // cycles in which the slot cannot yet end. The dispatcher registers its
+  // ready and holds the shape for one cycle, or two when a history write
+  // came with it, so it raises ready on open_ahead, which promises that the
+  // lane still takes a shape two and three cycles later. In slot cycle 22,
+  // with every request sent and the list build done, the slot ends in the
+  // next cycle whatever res_ready and the fetch unit do, so the shape can be
+  // called for then and enter in slot cycle 0. A slot that may end on a debt
+  // sends its requests a cycle earlier and calls in slot cycle 21 instead.
+  // A shape that enters after slot cycle 3 is late (entry_late), and the
+  // dispatcher serves such a lane first; its list build may then run the
+  // slot over, which the debt pays back, but the lane never goes a slot
+  // without a shape while lanes starting together wait for transfers.
+  localparam logic [4:0] ENTRY_CYCLES = 5'd23;
 
-  // A slot that runs over its 24 cycles leaves a debt, and each following
-  // slot may then end at 23 cycles until it is paid, so that a lane keeps one
-  // shape every 24 cycles on average. The requests of a slot still fit in 23.
+  // Each cycle that a slot runs over its 24 cycles adds one to the debt, up
+  // to DEBT_LIMIT, and each following slot may then end at 23 cycles until it
+  // is paid, so that a lane keeps one shape every 24 cycles on average. The
+  // requests of a slot still fit in 23.
+  localparam logic [4:0] DEBT_LIMIT = 5'd31;
 
   logic       list_valid;
   logic       template_valid;
@@ -174,8 +179,7 @@ module mrg_lane #(
   logic       advance;
   logic       late_entry;
   logic       slot_over;
-  logic [2:0] slot_debt;
-  logic [3:0] debt_added;
+  logic [4:0] slot_debt;
   logic       expecting;
   logic       sorter_busy;
   logic [1:0] results_owed;
@@ -187,7 +191,6 @@ module mrg_lane #(
   assign expecting = burst_valid != '0;
   assign idle = ~list_valid & ~template_valid & ~prediction_valid & ~expecting;
   assign tail_done = (burst_valid & burst_prediction & (burst_epoch ^ {4{slot_parity}})) == '0;
-  assign debt_added = {1'b0, slot_debt} + 4'(slot_cycle - 5'd23);
   assign slot_over = (slot_cycle >= 5'd23) | ((slot_cycle == 5'd22) & (slot_debt != '0));
   assign late_entry = ~list_valid & (slot_cycle < ENTRY_CYCLES);
 
@@ -219,9 +222,11 @@ module mrg_lane #(
                     | (~list_valid & (slot_cycle < ENTRY_CYCLES - 5'd3))
                     | (((slot_cycle == 5'd22) | ((slot_cycle == 5'd21) & (slot_debt != '0)))
                        & (~list_valid | (list_done & source_done_q)) & template_done & prediction_done & tail_done);
-  // Open but no longer open ahead, from registers alone, so that the
-  // dispatcher's lane choice stays off the slot-end terms
-  assign entry_closing = ~list_valid & ~idle & (slot_cycle >= ENTRY_CYCLES - 5'd3) & (slot_cycle < ENTRY_CYCLES);
+  // Open for a late shape, from registers alone, so that the dispatcher's
+  // lane choice stays off the slot-end terms. Every lane that is open but
+  // not open ahead is late.
+  assign entry_late = ~list_valid & ~idle & (slot_cycle >= 5'd4) & (slot_cycle < ENTRY_CYCLES);
+  assign slot_start = advance;
   assign busy = ~idle | (results_owed != 2'd0) | (credits != CREDITS_FULL) | sorter_busy;
 
   always_ff @(posedge lane_clock) begin
@@ -237,9 +242,9 @@ module mrg_lane #(
       if (advance & idle) begin
         slot_debt <= '0;
       end else if (advance & (slot_cycle == 5'd22)) begin
-        slot_debt <= slot_debt - 3'd1;
-      end else if (advance & (slot_cycle > 5'd23)) begin
-        slot_debt <= debt_added[3] ? 3'd7 : debt_added[2:0];
+        slot_debt <= slot_debt - 5'd1;
+      end else if (~advance & ~idle & (slot_cycle >= 5'd23) & (slot_debt != DEBT_LIMIT)) begin
+        slot_debt <= slot_debt + 5'd1;
       end
       if (advance) begin
         list_valid <= shape_valid;

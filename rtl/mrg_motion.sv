@@ -23,6 +23,7 @@ module mrg_motion #(
 
   // LANE READS
   input  logic [LANES-1:0]     lane_taken,       // shape_valid of each lane
+  input  logic [LANES*LANES-1:0] slot_older,     // bit a*LANES+b: lane a's slot started before lane b's
   input  logic [LANES-1:0]     mo_hold,
   input  logic [LANES*9-1:0]   mo_pend,
   input  logic [LANES*90-1:0]  mo_pend_addr,
@@ -69,7 +70,6 @@ module mrg_motion #(
   logic [BANKS-1:0]                 write_here;
   logic [BANKS-1:0][LANES-1:0]      bank_request;
   logic [BANKS-1:0][LANES-1:0]      bank_grant;
-  logic [LANES*LANES-1:0]           older_q;          // bit a*LANES+b: lane a started its list build before lane b
   logic [LANES-1:0]                 beaten;
   logic [LANES-1:0]                 request_of_bank;
   logic [BANKS-1:0][7:0]            bank_word;
@@ -170,15 +170,16 @@ module mrg_motion #(
     end
   end
 
-  // The oldest list build goes first. Every list build has the same time
-  // to its slot end, so the oldest is also the one with the nearest deadline.
+  // The lane whose slot started first goes first (slot_older): a list build
+  // must end before its slot can, so that lane's build has the nearest
+  // deadline, however late in its slot the shape entered.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       request_of_bank = bank_request[bank];
       for (int lane = 0; lane < LANES; lane++) begin
         beaten[lane] = 1'b0;
         for (int other = 0; other < LANES; other++) begin
-          beaten[lane] = beaten[lane] | (request_of_bank[other] & older_q[other*LANES+lane]);
+          beaten[lane] = beaten[lane] | (request_of_bank[other] & slot_older[other*LANES+lane]);
         end
       end
       if (bank_blocked[bank]) begin
@@ -230,7 +231,6 @@ module mrg_motion #(
     if (rst) begin
       write_held <= 1'b0;
       history_done <= 1'b0;
-      older_q <= '0;
       delivery_q <= '0;
       first_q <= 1'b0;
       hit_q <= '0;
@@ -241,15 +241,6 @@ module mrg_motion #(
         history_done <= 1'b0;
       end else if (history_update) begin
         history_done <= 1'b1;
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int other = 0; other < LANES; other++) begin
-          if (lane_taken[other]) begin
-            older_q[lane*LANES+other] <= lane != other;
-          end else if (lane_taken[lane]) begin
-            older_q[lane*LANES+other] <= 1'b0;
-          end
-        end
       end
       delivery_q <= bank_grant;
       first_q <= write_accept;

@@ -19,6 +19,7 @@ module mrg_source #(
   output logic                 load_apply,
 
   // LANE READS
+  input  logic [LANES*LANES-1:0] slot_older,   // bit a*LANES+b: lane a's slot started before lane b's
   input  logic [LANES-1:0]     src_hold,
   input  logic [LANES-1:0]     src_pend,
   input  logic [LANES-1:0]     src_req,
@@ -41,17 +42,6 @@ module mrg_source #(
     return result;
   endfunction
 
-  function automatic logic [LANES-1:0] lanes_after(input logic [LANES-1:0] grant);
-    logic [LANES-1:0] result;
-    logic             seen;
-    seen = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      result[lane] = seen;
-      seen = seen || grant[lane];
-    end
-    return result;
-  endfunction
-
   logic                         load_clk;
   logic                         bank_clk;
   logic                         ready_q;
@@ -63,7 +53,8 @@ module mrg_source #(
   logic [BANKS-1:0]             write_here;
   logic [BANKS-1:0][LANES-1:0]  bank_request;
   logic [BANKS-1:0][LANES-1:0]  bank_grant;
-  logic [BANKS-1:0][LANES-1:0]  bank_after_q;     // lanes after the last winner
+  logic [LANES-1:0]             beaten;
+  logic [LANES-1:0]             request_of_bank;
   logic [BANKS-1:0][7:0]        bank_word;
   logic [BANKS-1:0][127:0]      bank_rdata;
   logic [BANKS-1:0]             bank_read_q;
@@ -109,6 +100,8 @@ module mrg_source #(
   assign load_apply = load_held && !shape_before_load && !(|(src_pend & ~src_hold));
 
   // BANK ARBITER
+  // The lane whose slot started first goes first (slot_older), since its
+  // list build, which the source reads are part of, has the nearest deadline.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       write_here[bank] = load_apply && beat_count[8] == 1'(bank);
@@ -121,12 +114,17 @@ module mrg_source #(
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      request_of_bank = bank_request[bank];
+      for (int lane = 0; lane < LANES; lane++) begin
+        beaten[lane] = 1'b0;
+        for (int other = 0; other < LANES; other++) begin
+          beaten[lane] = beaten[lane] | (request_of_bank[other] & slot_older[other*LANES+lane]);
+        end
+      end
       if (write_here[bank]) begin
         bank_grant[bank] = '0;
-      end else if (|(bank_request[bank] & bank_after_q[bank])) begin
-        bank_grant[bank] = lowest_one(bank_request[bank] & bank_after_q[bank]);
       end else begin
-        bank_grant[bank] = lowest_one(bank_request[bank]);
+        bank_grant[bank] = lowest_one(bank_request[bank] & ~beaten);
       end
     end
   end
@@ -184,7 +182,6 @@ module mrg_source #(
     if (rst) begin
       load_held <= 1'b0;
       beat_count <= '0;
-      bank_after_q <= '0;
       bank_read_q <= '0;
       read_grant_q <= '0;
       read_bank_q <= '0;
@@ -196,9 +193,6 @@ module mrg_source #(
         beat_count <= beat_count + 9'd1;
       end
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (|bank_grant[bank]) begin
-          bank_after_q[bank] <= lanes_after(bank_grant[bank]);
-        end
         bank_read_q[bank] <= |bank_grant[bank];
       end
       read_grant_q <= src_gnt;

@@ -2136,9 +2136,13 @@ module mrg_tb;
   endtask
 
   // Full lists with left and above open, a write offered in every cycle to
-  // words that the last twelve shapes read, and history writes among them
+  // words that the last twelve shapes read, and history writes among them.
+  // +round_trip=N sets the fetch unit's round trip (16 cycles unless given).
   task automatic test_write_stream();
-    set_fetch(16, 16, 14, 14);
+    int round_trip;
+    round_trip = 16;
+    void'($value$plusargs("round_trip=%d", round_trip));
+    set_fetch(round_trip, round_trip, 14, 14);
     bring_up(16'h0100, 1023);
     shape_style = "full_open";
     write_rate_percent = 100;
