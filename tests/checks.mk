@@ -63,13 +63,15 @@ power-table:
 # LANE BENCH
 # The bench at five and four lanes, which the sign-off bench (the RTL's default of three) never
 # builds, and three-lane runs that sign-off's list does not hold. Each entry is one run's plusargs.
-# Every lane count runs even when another fails, and the target fails if any run did.
+# Every lane count runs even when another fails, and the target fails if any run did. A run
+# listed in tests/bench_lanes/misses.txt must fail exactly as listed.
 LANES_BENCH_DIR ?= build/bench_lanes5
-LANES_BENCH_RUNS ?= "+test=workload +seed=21" "+test=stalls +seed=22" "+test=handoff +seed=23" "+test=handoff +seed=30" "+test=lane_rate +seed=4" "+test=write_stream +seed=9" "+test=status_reads +seed=1"
+LANES_BENCH_RUNS ?= "+test=workload +seed=21" "+test=stalls +seed=22" "+test=handoff +seed=23" "+test=handoff +seed=30" "+test=lane_rate +seed=4" "+test=write_stream +seed=9" "+test=status_reads +seed=1" \
+  "+test=write_stream +seed=5" "+test=write_stream +seed=38" "+test=write_stream +seed=2 +round_trip=19"
 LANES4_BENCH_DIR ?= build/bench_lanes4
-LANES4_BENCH_RUNS ?= "+test=write_stream +seed=19" "+test=status_reads +seed=3"
+LANES4_BENCH_RUNS ?= "+test=write_stream +seed=19" "+test=status_reads +seed=3" "+test=write_stream +seed=2 +round_trip=19"
 LANES3_BENCH_DIR ?= build/bench_lanes3
-LANES3_BENCH_RUNS ?= "+test=write_stream +seed=10" "+test=status_reads +seed=9"
+LANES3_BENCH_RUNS ?= "+test=write_stream +seed=10" "+test=status_reads +seed=9" "+test=write_stream +seed=2 +round_trip=19"
 
 .PHONY: bench-lanes
 bench-lanes:
