@@ -89,7 +89,8 @@ port                  dir    width    meaning
 ``quiet``             in     1        the core is in reset or entering it: ``ref_req_valid`` low
 ``open``              out    1        the lane can take a shape in this cycle
 ``open_ahead``        out    1        the lane will still take a shape two and three cycles from now
-``entry_closing``     out    1        open, but in the last cycles of its entry window and no longer open ahead
+``entry_late``        out    1        list stage empty past slot cycle 3, open for a late shape (every lane open but not open ahead is late)
+``slot_start``        out    1        the lane's slot starts in this cycle
 ``shape_valid``       in     1        take a shape in this cycle (only while ``open``)
 ``shape_data``        in     64       shape request
 ``shape_lambda``      in     16       ``LAMBDA`` at acceptance

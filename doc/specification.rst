@@ -361,23 +361,23 @@ Within a slot the template requests of the next shape go first, starting at
 slot cycle 0, and the prediction requests of the current shape follow, timed
 so that the last one leaves in slot cycle 21 when credits allow, or in slot
 cycle 20 while the lane has a debt. A slot lasts at least 24 cycles. When
-one runs over, the lane counts the cycles as a debt,
+one runs over, the lane counts each cycle over as a debt, up to 31 cycles,
 and while the debt lasts a slot may end after 23 cycles, so that the lane
-keeps one shape every 24 cycles on average. The debt counts at most 7
-cycles. All requests of a slot fit in 23 cycles. It ends once the list build
-is done, every template
+keeps one shape every 24 cycles on average. All requests of a slot fit in
+23 cycles. It ends once the list build is done, every template
 request of the template stage and every prediction request of the prediction
 stage has been sent, and every prediction beat of the shape before has
 arrived. The shapes then move on together. A shape's prediction requests
 start only while the lane owes fewer than two results, so a result always has
 room when its beats come back. A new shape enters list build at the start of
-a slot, in the next six cycles while the list stage is still empty, or at
-once into an idle lane. A shape that already waits in the dispatcher when a
-slot of 24 cycles, or of 23 on a debt, ends enters at the start of the next
-slot. After a slot that runs over, it may enter in the next three cycles
-instead, because the lane calls for the next shape early only in slot cycle
-22, or 21 while it has a debt (open_ahead), and only once its list build is
-done.
+a slot, later in the slot up to slot cycle 22 while the list stage is still
+empty, or at once into an idle lane. A list build that starts late may run
+the slot over, and the debt then makes the cycles up. A shape that already
+waits in the dispatcher when a slot of 24 cycles, or of 23 on a debt, ends
+enters at the start of the next slot. After a slot that runs over, it may
+enter in the next three cycles instead, because the lane calls for the next
+shape early only in slot cycle 22, or 21 while it has a debt (open_ahead),
+and only once its list build is done.
 
 With a round trip of at most 16 cycles, the last template beat of a shape
 arrives by cycle 1 of the next slot and its sorted order is ready before that
@@ -421,8 +421,9 @@ Dispatch
 The dispatcher accepts a shape only into a lane that can take it, at most one
 shape every two cycles, so lanes start at least two cycles apart. It chooses
 the lowest-numbered enabled lane that can take a shape in that cycle, except
-that a lane in slot cycles 4 to 6 with an empty list stage goes before the
-others, because its entry window is about to close. The shape port's ready
+that a lane past slot cycle 3 with an empty list stage goes before the
+others, because every further cycle it waits may run its slot over. The
+shape port's ready
 is registered, so it rises only for an enabled lane that will still take a
 shape two and three cycles later. An accepted shape enters
 a lane in the cycle after its acceptance, or in the second cycle after it
@@ -440,10 +441,11 @@ Stores and ordering
 
 Four single-port 256x128 banks hold the motion window, one 256x64 bank holds
 the collocated window and two 256x128 banks hold the source. Each bank serves
-one access a cycle. A decided-motion write wins over reads in its cycle, and
-reads are shared among the lanes in turn. A shape reads nine motion words, two
-collocated entries, four words of source bank 0 and at most four of bank 1,
-all during its list build.
+one access a cycle. A decided-motion write wins over reads in its cycle.
+Among the lanes that read a bank, the one whose slot started first goes
+first, because its list build must end first. A shape reads nine motion
+words, two collocated entries, four words of source bank 0 and at most four
+of bank 1, all during its list build.
 
 A shape sees every load beat and decided-motion write accepted before it, and
 none accepted after it. A beat accepted in the same cycle as a shape counts as

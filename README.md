@@ -10,20 +10,20 @@ plus rate, and returns the best four. It is hardened as one flat ASAP7
 block, `mrg`, at 943 ps (1.06 GHz), with three lanes and seven SRAMs.
 
 **The block is not signed off, and release 1.0 has not been cut.** The
-current RTL (commit 9a3c5b5) gives each lane an entry window of seven
-cycles and performs register reads at once, so that in the lane bench no
-lane goes a slot without a shape under a steady write stream or
-back-to-back `STATUS` reads, with three, four or five lanes. It passes
-sign-off's bench, coverage, mutant, lock and design checks and
-`make bench-lanes`. **Its layout is unfinished.** A build from its
-synthesis (run 24) was stopped at the end of the session in its repair at
-global route (-74.9 ps at SS after the clock tree, against -13.6 ps on run
-22; run record `runs/r24-entry-window.rst`).
+current RTL (commit f2fa10f) lets a shape enter a lane's empty list stage
+up to slot cycle 22, counts every cycle that a slot runs over as a debt of
+up to 31 cycles, and has each store bank serve the lane whose slot started
+first. In the lane bench no lane goes a slot without a shape under a steady
+write stream or back-to-back `STATUS` reads with three, four or five lanes.
+It passes sign-off's bench, coverage, mutant, lock and design checks and
+`make bench-lanes` with one listed miss. **Its layout is unfinished.** A
+build from its synthesis (run 25) was started in this change and has not
+reached sign-off (run record `runs/r25-slot-order.rst`).
 
 The layout and sign-off figures below are from runs 22 and 23, whose RTL
 (commit 303605e, with two assertions written again in commit 21aced2) is
-the one before the entry-window change; they do not describe the current
-RTL. Run 22 was built from synthesis to a clean detailed route with the
+two changes of the lane rate before the current one; they do not describe
+the current RTL. Run 22 was built from synthesis to a clean detailed route with the
 flow at commit 7a200a7, and one whole sign-off run on it ends SIGNOFF OPEN:
 25 checks pass, and slack (setup -103.3 ps at SS, hold -29.6 ps at FF),
 clocks and electrical fail and stand in `signoff/pending`. Its final
@@ -67,12 +67,12 @@ all.
 | DRC, LVS | clean | pass | sign-off's drc and lvs checks |
 | static drop | at most 3% of the supply | 1.67% on VDD (11.7 mV), 1.77% on VSS (12.4 mV) | sign-off's ir check |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
-| lane rate at three to five lanes | one shape every 24 cycles on average in every lane | current RTL, 3,000 shapes: 24.007 cycles per shape at worst under a steady write stream and 24.005 under back-to-back `STATUS` reads with five lanes, 24.003 and 24.000 with four, 24.000 with three, every lane within 4 cycles of one shape every 24; 143 of 144 runs over seeds 1 to 24 pass, and the miss (five lanes, write stream, seed 5) ends 24 cycles behind with its debt at the limit and no slot lost | `make bench-lanes`, `test=write_stream` and `test=status_reads` |
+| lane rate at three to five lanes | one shape every 24 cycles on average in every lane | current RTL, 3,000 shapes, every lane within 7 cycles of one shape every 24 in 509 of 512 draws of a steady write stream with five lanes (worst 10 behind), 255 of 256 of back-to-back `STATUS` reads (worst 8), and in every draw with four lanes (worst 6) and three (worst 5); no slot without a shape (longest gap 39 cycles); at a round trip of 19 cycles 511 of 512 five-lane draws (worst 9) | `test=write_stream` and `test=status_reads`, seeds 1 to 512 and 1 to 256 |
 | shape hand-off | bounded | every accepted shape enters a lane one or two cycles after acceptance, asserted in every bench run | bench |
 | scan enable in shift mode | timed, 4 ns outside at 10 ns | 26,869 of 26,869 pins timed, setup 3,891.8 ps at SS, hold 14.6 ps at FF | `make check-scan-enable` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
 | coverage | 90% of lines and branches | pass | sign-off's coverage check |
-| mutants | sign-off's bars | 27 of 30 caught, 19 of 20 in control logic (current RTL) | sign-off's mutant check |
+| mutants | sign-off's bars | 27 of 30 caught, 20 of 20 in control logic (current RTL) | sign-off's mutant check |
 | cells | about 47,000 (requirement's estimate) | 137,212 at synthesis of run 22 (run 17's RTL: 136,565) (specification's corrected plan: about 136,000); sign-off's size check passes | synthesis |
 | outline | 3:2, 53%, die at most 54,814 um2 | 286.74 x 191.16 um, 54,813 um2, the outline fixed at RTL freeze; the scan netlist fills 53.73% of its core | floorplan stage; sign-off's goals |
 | floorplan check | passes on the routed block | fails on utilisation only, 58.92% against 53% + 4 (placed: passes, 55.15%) | own check |
@@ -131,10 +131,12 @@ Open (each with its cause in `signoff/pending` and the run records):
   audit, one mode after the other on one thread.
 - The current RTL has not been laid out or signed off; every layout figure
   here is of the RTL before it.
-- The lane rate under a write stream whose list builds run past the slot:
-  one draw in 24 of `test=write_stream` with five lanes (seed 5, not in the
-  list) ends 24 cycles behind, its debt held at the limit of 7 cycles
-  (`doc/verification.rst`).
+- The lane rate with five lanes: of 768 draws of `test=write_stream` and
+  `test=status_reads` outside the list, four end one lane 8 to 10 cycles
+  behind one shape every 24, each after a slot that ran over late in the
+  run with its debt not yet paid. In the list, `test=workload` seed 21 with
+  five lanes reads 24.01 lane cycles per shape against 24 over its 335
+  shapes, and stands as a listed miss (`doc/verification.rst`).
 - Release 1.0 has not been cut, and `signoff run --release` has not run.
 
 ## Build
@@ -180,7 +182,8 @@ signed off.
 `make ci` (what `.ci/run` calls) runs `signoff run signoff/mrg.toml --only
 lock,design,bench,coverage,mutants`, the same bench built with five and
 four lanes, which sign-off's three-lane bench never builds, and three-lane
-rate runs that its list does not hold (`make bench-lanes`, eleven runs),
+rate runs that its list does not hold (`make bench-lanes`, 16 runs, one of
+them a listed miss that must fail as listed),
 the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan and scan check. The bench, the mutant survivors
@@ -193,7 +196,7 @@ and the netlist runs are described in the Verification note
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model, a package that the bench uses as its scoreboard |
-| `tb/` | self-checking top-level bench, twelve runs for sign-off and five more at five lanes |
+| `tb/` | self-checking top-level bench, the sign-off runs at three lanes and the lane-rate runs at five, four and three |
 | `flow/` | Tcl flow by stage; the block's settings, floorplan, clock tree, balance, ECO edits and constraints by mode in `flow/mrg/` |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `tests/` | own checks: the five-lane bench runner, scan shift, four-state reset run, power by load case, gating and Vt shares, hand-off views, and the scan enable's shift timing (`flow/scan_enable.tcl`) |
