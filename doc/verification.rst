@@ -92,8 +92,10 @@ lanes run                            seeds        pass            worst lane
 5     write_stream, round trip 19    1 to 512     511             9 behind
 4     write_stream                   1 to 512     512             6 behind
 4     status_reads                   1 to 256     256             6 behind
+4     write_stream, round trip 19    1 to 512     512             6 behind
 3     write_stream                   1 to 512     512             5 behind
 3     status_reads                   1 to 256     256             5 behind
+3     write_stream, round trip 19    1 to 512     512             7 behind
 ===== ============================== ============ =============== ===========
 
 The longest gap between first requests in any of these runs is 39 cycles,

@@ -67,7 +67,7 @@ all.
 | DRC, LVS | clean | pass | sign-off's drc and lvs checks |
 | static drop | at most 3% of the supply | 1.67% on VDD (11.7 mV), 1.77% on VSS (12.4 mV) | sign-off's ir check |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
-| lane rate at three to five lanes | one shape every 24 cycles on average in every lane | current RTL, 3,000 shapes, every lane within 7 cycles of one shape every 24 in 509 of 512 draws of a steady write stream with five lanes (worst 10 behind), 255 of 256 of back-to-back `STATUS` reads (worst 8), and in every draw with four lanes (worst 6) and three (worst 5); no slot without a shape (longest gap 39 cycles); at a round trip of 19 cycles 511 of 512 five-lane draws (worst 9) | `test=write_stream` and `test=status_reads`, seeds 1 to 512 and 1 to 256 |
+| lane rate at three to five lanes | one shape every 24 cycles on average in every lane | current RTL, 3,000 shapes, every lane within 7 cycles of one shape every 24 in 509 of 512 draws of a steady write stream with five lanes (worst 10 behind), 255 of 256 of back-to-back `STATUS` reads (worst 8), and in every draw with four lanes (worst 6) and three (worst 5); no slot without a shape (longest gap 39 cycles); at a round trip of 19 cycles 511 of 512 five-lane draws (worst 9) and every four- and three-lane draw | `test=write_stream` and `test=status_reads`, seeds 1 to 512 and 1 to 256 |
 | shape hand-off | bounded | every accepted shape enters a lane one or two cycles after acceptance, asserted in every bench run | bench |
 | scan enable in shift mode | timed, 4 ns outside at 10 ns | 26,869 of 26,869 pins timed, setup 3,891.8 ps at SS, hold 14.6 ps at FF | `make check-scan-enable` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
