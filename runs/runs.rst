@@ -32,7 +32,10 @@ and a hold pass on its last route (commit 8e55b49), on 12 threads; its
 sign-off row is sign-off's slack check alone.
 Run 24 is the RTL of commit 9a3c5b5 (the seven-cycle entry window and
 register reads at once) with the flow of run 23, built from synthesis on 12
-threads and stopped in its repair at global route at the end of the session.
+threads and stopped in its repair at global route; it was not continued,
+because the RTL changed again before its layout. Run 25 is the RTL of
+commit f2fa10f (late entry, the uncapped debt and stores in slot order)
+with the same flow, built from synthesis on 12 threads.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -96,4 +99,6 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 23  sign-off  3      -53.2      -4.9       -8.2      n/a        n/a    31,910       Run 23
 24  place     3      -63.9      -0.4       not run   1 (M6)     n/a    29,867       Run 24
 24  tree      3      -74.9      -0.3       0.0       n/a        n/a    31,322       Run 24
+25  place     3      -44.3      -0.4       not run   1 (M6)     n/a    29,663       Run 25
+25  tree      3      -52.9      -0.1       0.2       n/a        n/a    30,995       Run 25
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================
