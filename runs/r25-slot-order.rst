@@ -86,3 +86,29 @@ Sign-off's checks run alone on this RTL (``signoff run --only
 lock,design,bench,coverage,mutants``): bench 16 of 16, coverage 3 of 3,
 mutants 27 of 30 caught (20 of 20 in control logic), lock and design
 pass. The survivors are in the Verification note.
+
+Layout
+------
+
+The layout was built from synthesis with the flow of run 23 (``make gds
+views THREADS=12``). Its stages, at SS with the functional constraints:
+
+========= ========== ========== ========= ============ ==================
+stage     WNS (ps)   TNS (ns)   hold (ps) area (um2)   late skew (ps)
+========= ========== ========== ========= ============ ==================
+place     -44.3      -0.37      not run   29,663       n/a
+tree      -52.9      -0.15      0.2       30,995       153.5
+balance   -213.3     -16.8      -70.3     n/a          141.2
+========= ========== ========== ========= ============ ==================
+
+Run 24 read -63.9, -74.9 and -251.4 ps at the same stages. The worst
+endpoint after the tree is the source banks' clock-gate enable (-52.9 ps),
+then lane 2's count of owed results (-15.8 ps).
+
+The repair at global route reached -15.8 ps on the router's figures after
+its setup pass on the last route (worst again the source banks' gate
+enable), and then its last incremental global route ended congested
+(GRT-0116), which stopped the stage without a database. The stage now keeps
+such a database under another name with its congestion report and fails
+(commit ba96f33), and the repair was started again from the latency
+balance.
