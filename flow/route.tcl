@@ -165,17 +165,18 @@ if {$step eq "repair"} {
   }
   check_placement -verbose
 
-  # The last incremental route may end congested after the passes' buffers.
-  # The database is then kept under another name for reading the congestion
-  # report, and the stage fails, so that no detailed route starts on overflow.
+  # The last incremental route may end congested after the passes' buffers,
+  # and the incremental router then stops with GRT-0116 whatever
+  # -allow_congestion says. The database is then kept under another name for
+  # reading the congestion report, and the stage fails, so that no detailed
+  # route starts on overflow.
   set congestion_report $report_dir/congestion_repair.rpt
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-  check_supplies
-  if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+    puts "Error: the repair's last global route ends with overflow ($message), see $congestion_report"
     write_db $build_dir/4_1_global_route_congested.odb
-    puts "Error: the repair's last global route ends with overflow, see $congestion_report"
     exit 1
   }
+  check_supplies
 
   write_db $build_dir/4_1_global_route.odb
 
