@@ -49,11 +49,24 @@ if {$step eq "global"} {
   exit
 }
 
-# One incremental route of what a pass has added, resized or moved
+# One incremental route of what a pass has added, resized or moved. Such a route may end
+# congested (GRT-0116, after the setup pass on the last route of run 25). The database is then
+# kept under another name beside the congestion report, and the stage fails, so that no
+# detailed route starts on overflow.
+proc end_route {} {
+  global build_dir report_dir
+  set congestion_report $report_dir/congestion_repair.rpt
+  if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+    puts "Error: an incremental route of the repair ends with overflow ($message), see $congestion_report"
+    write_db $build_dir/4_1_global_route_congested.odb
+    exit 1
+  }
+}
+
 proc route_again {} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  end_route
 }
 
 # Setup and hold on the router's parasitics
@@ -118,7 +131,7 @@ if {$step eq "repair"} {
     global_route -start_incremental
     source $flow_dir/$block_name/gate_skew.tcl
     detailed_placement
-    global_route -end_incremental
+    end_route
     report_routed
 
     setup_pass
@@ -154,7 +167,7 @@ if {$step eq "repair"} {
   # that route, its route, a hold pass that keeps 30 ps of setup and its route took the replay
   # from -124.5 to -26.1 ps, with hold from -31.2 to -19.8 ps (run 23: -14.8 ps and -25.4 ps).
   if {![info exists ::env(SKIP_REPAIR)] || !$::env(SKIP_REPAIR)} {
-    global_route -end_incremental
+    end_route
     report_routed
     setup_pass
     route_again
@@ -165,17 +178,7 @@ if {$step eq "repair"} {
   }
   check_placement -verbose
 
-  # The last incremental route may end congested after the passes' buffers,
-  # and the incremental router then stops with GRT-0116 whatever
-  # -allow_congestion says. The database is then kept under another name for
-  # reading the congestion report, and the stage fails, so that no detailed
-  # route starts on overflow.
-  set congestion_report $report_dir/congestion_repair.rpt
-  if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
-    puts "Error: the repair's last global route ends with overflow ($message), see $congestion_report"
-    write_db $build_dir/4_1_global_route_congested.odb
-    exit 1
-  }
+  end_route
   check_supplies
 
   write_db $build_dir/4_1_global_route.odb
