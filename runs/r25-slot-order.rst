@@ -107,8 +107,13 @@ then lane 2's count of owed results (-15.8 ps).
 
 The repair at global route reached -15.8 ps on the router's figures after
 its setup pass on the last route (worst again the source banks' gate
-enable), and then its last incremental global route ended congested
-(GRT-0116), which stopped the stage without a database. The stage now keeps
-such a database under another name with its congestion report and fails
-(commit ba96f33), and the repair was started again from the latency
-balance.
+enable), and the incremental route after that pass then ended congested
+(GRT-0116), which stopped the stage without a database. A guard on the
+stage's last route (commits ba96f33 and 6812b66) missed that route, and the
+repair, run twice more from the latency balance, stopped the same way with
+the same figures. Commit 257deda ends every incremental route of the stage
+through one procedure that keeps a congested database under another name
+(``4_1_global_route_congested.odb``) beside the congestion report and fails
+the stage, so that no detailed route starts on overflow. Where the
+congestion lies has not been read, and no detailed route, extraction or
+sign-off has run on this RTL.

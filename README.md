@@ -19,8 +19,9 @@ It passes sign-off's bench, coverage, mutant, lock and design checks and
 `make bench-lanes` with one listed miss. **Its layout is unfinished.** A
 build from its synthesis (run 25) reads -52.9 ps at SS after the clock tree
 (run 24: -74.9 ps) and -15.8 ps on the router's figures at the end of its
-repair at global route, whose last incremental route then ends congested,
-so no detailed route has started (run record `runs/r25-slot-order.rst`).
+repair at global route, where the incremental route after the setup pass
+on the last route then ends congested, so no detailed route has started
+(run record `runs/r25-slot-order.rst`).
 
 The layout and sign-off figures below are from runs 22 and 23, whose RTL
 (commit 303605e, with two assertions written again in commit 21aced2) is
