@@ -50,19 +50,18 @@ if {$step eq "global"} {
 }
 
 # One incremental route of what a pass has added, resized or moved. Such a route may end
-# congested (GRT-0116): on run 25 the route after the setup pass on the last route did so three
-# times, although that pass had inserted 27 buffers and resized 62 cells, and the balance
-# stage's full route of the same placement had ended with no overflow after 10 of its extra
-# iterations. The incremental router reroutes only the nets that a pass touched, so it cannot
-# move the other nets out of a crowded cell. The congested database is kept under another name
-# beside its congestion report, for reading, and the design is routed again in full, with the
-# global stage's layer adjustments and extra iterations. If that route also ends congested, the
-# stage fails, so that no detailed route starts on overflow.
+# congested (GRT-0116): on run 25 the route after the second setup pass did so four times,
+# although that pass had inserted 27 buffers and resized 62 cells, and a full route of the same
+# placement then ended with no overflow after 9 extra iterations. The incremental router
+# reroutes only the nets that a pass touched, with few extra iterations, so it cannot move the
+# other nets out of a crowded cell. The congested database is kept under another name, and the
+# design is routed again in full with the global stage's layer adjustments and extra
+# iterations. If that route also ends congested, the stage fails, so that no detailed route
+# starts on overflow.
 proc end_route {} {
   global build_dir report_dir
-  set congestion_report $report_dir/congestion_repair.rpt
-  if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
-    puts "Warning: an incremental route of the repair ends with overflow ($message), see $congestion_report; routing again in full"
+  if {[catch {global_route -end_incremental} message]} {
+    puts "Warning: an incremental route of the repair ends with overflow ($message); routing again in full"
     write_db $build_dir/4_1_global_route_congested.odb
     set_global_routing_layer_adjustment M2 0.5
     set_global_routing_layer_adjustment M3 0.35
