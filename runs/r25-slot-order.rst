@@ -105,15 +105,53 @@ Run 24 read -63.9, -74.9 and -251.4 ps at the same stages. The worst
 endpoint after the tree is the source banks' clock-gate enable (-52.9 ps),
 then lane 2's count of owed results (-15.8 ps).
 
-The repair at global route reached -15.8 ps on the router's figures after
-its setup pass on the last route (worst again the source banks' gate
-enable), and the incremental route after that pass then ended congested
-(GRT-0116), which stopped the stage without a database. A guard on the
-stage's last route (commits ba96f33 and 6812b66) missed that route, and the
-repair, run twice more from the latency balance, stopped the same way with
-the same figures. Commit 257deda ends every incremental route of the stage
-through one procedure that keeps a congested database under another name
-(``4_1_global_route_congested.odb``) beside the congestion report and fails
-the stage, so that no detailed route starts on overflow. Where the
-congestion lies has not been read, and no detailed route, extraction or
-sign-off has run on this RTL.
+The repair at global route stopped three times at the same point: the
+incremental route after its second setup pass (which had inserted 27
+buffers and resized 62 cells, reaching -15.8 ps on the router's figures)
+ended congested (GRT-0116), and no database was written. The first guards
+(commits ba96f33, 6812b66 and 257deda) were placed on the wrong route, and
+the run records of those days named it as the setup pass on the last
+route, which was wrong. The log of the fifth repair shows the order: the
+second setup pass, the congested route, then the second hold pass.
+
+The balance stage's full route of the same placement had ended with no
+overflow after 10 extra iterations, and the incremental router reroutes only
+the nets that a pass touched, with at most five extra iterations. From
+commit c76cbee, an incremental route that ends congested keeps its database
+(``4_1_global_route_congested.odb``) and the design is routed again in full
+with the global stage's layer adjustments and up to 50 extra iterations;
+the stage fails only if that route is congested too. This router writes no
+congestion report when it stops on GRT-0116, so the congested cells were
+not located. On the fifth repair the full route ended with no overflow
+after 9 extra iterations (1,396,288 um of wire against 1,375,573 um at the
+balance stage):
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+   Warning: an incremental route of the repair ends with overflow (GRT-0116); routing again in full
+   Total          6627844       1937212           29.23%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1396288 um
+
+The full route cost setup: the router's figure read -80.7 ps at the start
+of the passes on the last route, against -15.8 ps before it, and the setup
+pass there took it back to -37.5 ps (the motion banks' gate enable). The
+stage ended at -35.6 ps, -0.19 ns and hold -23.8 ps (lane 0's reference
+responses into its response samples, which the hold passes could not take
+up within their 30 ps setup margin), 31,657 um2 and 59% utilisation. The
+three hold passes inserted 3,277, 587 and 59 hold buffers.
+
+============================ ========== ========== =========
+point in the repair          WNS (ps)   TNS (ns)   hold (ps)
+============================ ========== ========== =========
+stage start                  -249.0     -68.2      -51.1
+after the gate skew          -161.8     n/a        -48.0
+first setup pass             -26.2      n/a        n/a
+second setup pass            -15.8      n/a        n/a
+last route, before its pass  -80.7      n/a        -23.4
+stage end                    -35.6      -0.19      -23.8
+============================ ========== ========== =========
+
+The repair ran with the flow of commit c76cbee; commit 14f3d1d changes
+only the procedure's comment and drops the name of a congestion report
+from the incremental route, and the detailed route ran with it.

@@ -35,9 +35,10 @@ register reads at once) with the flow of run 23, built from synthesis on 12
 threads and stopped in its repair at global route; it was not continued,
 because the RTL changed again before its layout. Run 25 is the RTL of
 commit f2fa10f (late entry, the uncapped debt and stores in slot order)
-with the same flow, built from synthesis on 12 threads; its global row is
-the router's figure at the setup pass on the last route, after which an
-incremental route ended congested and the stage stopped.
+with the same flow, built from synthesis on 12 threads; its repair at global
+route stopped four times where the incremental route after the second setup
+pass ended congested, and ran through once that route, on congestion, was
+followed by a full route (commit c76cbee).
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -103,5 +104,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 24  tree      3      -74.9      -0.3       0.0       n/a        n/a    31,322       Run 24
 25  place     3      -44.3      -0.4       not run   1 (M6)     n/a    29,663       Run 25
 25  tree      3      -52.9      -0.1       0.2       n/a        n/a    30,995       Run 25
-25  global    3      -15.8      n/a        n/a       congested  n/a    n/a          Run 25
+25  global    3      -35.6      -0.2       -23.8     0          n/a    31,657       Run 25
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================
