@@ -99,9 +99,10 @@ lanes run                            seeds        pass            worst lane
 ===== ============================== ============ =============== ===========
 
 The longest gap between first requests in any of these runs is 39 cycles,
-so no slot passed without a shape. Each of the four five-lane misses ends 8
-to 10 cycles behind in one lane after a slot that ran over late in the run,
-with its debt not yet paid. At round trips of 17 and 18 (seeds 1 to 128) the
+so no slot passed without a shape. In each of the four five-lane misses
+the lane's shortfall equals the debt that it gained within the window, read
+from probes bound into the lanes outside the project, so no cycle was lost.
+At round trips of 17 and 18 (seeds 1 to 128) the
 same holds, one five-lane draw at each ending 10 behind, and with four and
 three lanes every draw is within 7 cycles. At a round trip of 20 every
 five-lane draw of the first 128 fails. The RTL of commit 9a3c5b5 passes 480

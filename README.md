@@ -136,10 +136,20 @@ Open (each with its cause in `signoff/pending` and the run records):
   here is of the RTL before it.
 - The lane rate with five lanes: of 768 draws of `test=write_stream` and
   `test=status_reads` outside the list, four end one lane 8 to 10 cycles
-  behind one shape every 24, each after a slot that ran over late in the
-  run with its debt not yet paid. In the list, `test=workload` seed 21 with
+  behind one shape every 24. In the list, `test=workload` seed 21 with
   five lanes reads 24.01 lane cycles per shape against 24 over its 335
-  shapes, and stands as a listed miss (`doc/verification.rst`).
+  shapes, and stands as a listed miss (`doc/verification.rst`). Probes
+  bound into the lanes (outside the project) show no lost cycle in these
+  draws: the shortfall equals the debt that the lane gained within the
+  window. The dispatcher starts idle lanes one every two cycles, so the
+  five slots start two cycles apart and, at 24 cycles each, stay so for
+  the whole run. The five list builds then meet at the stores in the same
+  part of every slot, and the lanes whose slots started last lose those
+  conflicts, run over, and stay in debt for much of the run (lane 4 of
+  `write_stream` seed 1 in 123 of 602 slots). A draw fails when its
+  window ends near a peak of that debt. A mend that holds a lane's first
+  slot until its start lies 24 / `LANES` cycles (rounded up) from the
+  others' is a candidate; it is not in the RTL.
 - Release 1.0 has not been cut, and `signoff run --release` has not run.
 
 ## Build
