@@ -155,3 +155,51 @@ stage end                    -35.6      -0.19      -23.8
 The repair ran with the flow of commit c76cbee; commit 14f3d1d changes
 only the procedure's comment and drops the name of a congestion report
 from the incremental route, and the detailed route ran with it.
+
+The detailed route was clean after five passes in 1 h 20 min on 12
+threads, the first leaving 38,770 violations (run 23: 40,860):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 38770.
+   [INFO DRT-0199]   Number of violations = 4887.
+   [INFO DRT-0199]   Number of violations = 3003.
+   [INFO DRT-0199]   Number of violations = 56.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Extracted, the finishing stage reads -50.8 ps, -2.47 ns and hold -34.8 ps
+at its corners, with a late skew of 143.3 ps (insertion 431.0 to 574.3 ps).
+The worst setup endpoints are the history table's registers, fed by the
+motion write word; the worst hold endpoints are lane 0's response samples.
+
+Sign-off
+--------
+
+Sign-off's slack and electrical checks, run alone on the final database
+(``signoff run --only slack,electrical``):
+
+========= ================================== ==================================
+corner    setup                              hold
+========= ================================== ==================================
+SS        -50.8 ps, 149 endpoints, 2.47 ns   -15.9 ps, 43 endpoints
+TT        101.8 ps                           -21.8 ps, 101 endpoints
+FF        137.8 ps                           -29.7 ps, 204 endpoints
+========= ================================== ==================================
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.050759 ns (at least 0), motion.write_q[81]_reg/QN to history_table.table_q[410]_reg/D; 149 of 54398 endpoints miss, by 2.465 ns in all
+   fail hold/func/FF: -0.029669 ns (at least 0), ref_rsp_data[13] to g_lane[0].lane_unit.response_samples[13]_reg/D; 204 of 54360 endpoints miss, by 2.301 ns in all
+   fail slew/func/SS: 57 pins over; worst _198119_/C 0.4404 ns (at most 0.32), _235885_/C 0.4088 ns (at most 0.32)
+   fail slew/func/FF: 65 pins over; worst g_lane[0].lane_unit.builder.candidate[76]_reg/SE 0.4052 ns (at most 0.32)
+
+No pin is over its capacitance limit (worst 19.84 fF against 23.04). The
+slew misses grew from run 23's three pins; the worst sit on lane 0's
+list-builder scan enables, whose branch also misses the scan enable's own
+hold at FF by 10.2 ps (``make check-scan-enable``: ``scan_en`` through
+``wire14015``, ``load_slew14014`` and ``wire13934`` to lane 0's
+``builder.address[55]``). Why the last passes left that branch over the
+limit has not been read.
+
+The whole sign-off run on this layout had not ended when this record was
+written.

@@ -16,35 +16,17 @@ up to 31 cycles, and has each store bank serve the lane whose slot started
 first. In the lane bench no lane goes a slot without a shape under a steady
 write stream or back-to-back `STATUS` reads with three, four or five lanes.
 It passes sign-off's bench, coverage, mutant, lock and design checks and
-`make bench-lanes` with one listed miss. **Its layout is unfinished.** A
-build from its synthesis (run 25) reads -52.9 ps at SS after the clock tree
-(run 24: -74.9 ps) and -15.8 ps on the router's figures at the end of its
-repair at global route, where the incremental route after the setup pass
-on the last route then ends congested, so no detailed route has started
-(run record `runs/r25-slot-order.rst`).
+`make bench-lanes` with one listed miss.
 
-The layout and sign-off figures below are from runs 22 and 23, whose RTL
-(commit 303605e, with two assertions written again in commit 21aced2) is
-two changes of the lane rate before the current one; they do not describe
-the current RTL. Run 22 was built from synthesis to a clean detailed route with the
-flow at commit 7a200a7, and one whole sign-off run on it ends SIGNOFF OPEN:
-25 checks pass, and slack (setup -103.3 ps at SS, hold -29.6 ps at FF),
-clocks and electrical fail and stand in `signoff/pending`. Its final
-netlist is equal to its RTL, and DRC, LVS, static drop and power pass. Run
-23 takes run 22's balanced database through the repair at global route of
-the current flow (commit 8e55b49), which adds a setup and a hold pass on
-its last route; it is routed clean and extracted at -53.2 ps setup and
--16.5 ps hold at SS. Sign-off's slack, electrical, equiv and gatesim
-checks, run alone on it (`signoff run --only`), read setup -53.2 ps at SS
-(383 endpoints, 4.89 ns in all), hold -3.6 ps at SS (one endpoint), met at
-TT and -8.2 ps at FF (20 endpoints), 3 pins just over the slew limit at SS
-and none at FF, and the final netlist equal to its RTL. The rest of
-sign-off and the own checks other than the scan enable's and the floorplan
-check have not run on it, so the table below stays run 22's.
+Its layout, run 25, was built from synthesis with the flow of commit
+14f3d1d on 12 threads, routed clean and extracted (run record
+`runs/r25-slot-order.rst`). Sign-off's slack and electrical checks read
+setup -50.8 ps at SS (149 endpoints), hold -15.9, -21.8 and -29.7 ps at SS,
+TT and FF, and 47 to 65 pins over the slew limit. The whole sign-off run on this layout was started and had not ended when this was written, so its other checks have no verdict here.
 
-![routed layout of mrg, run 23](runs/mrg_route.png)
+![routed layout of mrg, run 25](runs/mrg_route.png)
 
-The picture is run 23's routed block without the supply mesh (the finishing
+The picture is run 25's routed block without the supply mesh (the finishing
 stage's picture, reduced to 64 colours). The source pair and the two motion
 pairs stand along the north edge, each pair's pins facing its channel, with
 the collocated bank under the source pair and the three lanes to the east
@@ -52,40 +34,39 @@ beside their reference-channel pins.
 
 ## Targets and measured results
 
-Figures are from run 22's whole sign-off run and own checks (RTL of
-commit 303605e), unless another run is named; the run records hold them
-all.
+Figures are from run 25's sign-off and own checks (RTL of commit
+f2fa10f), unless another run is named; the run records hold them all.
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| function | final netlist equal to the RTL | equal: sign-off's equiv (6 of 6 items), gatesim (24 of 24) and rtl (7 of 7) checks pass | sign-off's equiv, rtl and gatesim checks |
-| setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | -103.3 ps, 334 of 54,404 endpoints, 6.91 ns in all; worst lane 2's `slot_cycle` into lane 0's list-builder history copies, lost in the last incremental route of the repair at global route; TT 87.0 ps, FF 141.0 ps (run 20: -96.2 ps at SS, 413 endpoints) | sign-off's slack check |
-| hold | at SS, TT and FF | -14.1 ps at SS (10 endpoints), -18.2 ps at TT (10), -29.6 ps at FF (31); worst lane 0's collocated address into its SRAM at FF (run 20: -64.4, -57.5, -50.2 ps) | sign-off's slack check |
-| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | late skew 142.1 ps, insertion 451.6 to 593.7 ps (run 20: 185.8 ps) | own clock report on the extracted block |
-| port registers | within sign-off's port skew bar (47.15 ps at SS) | 2 of 1,363 port registers over the bar at SS, worst 60.1 ps (lane 0's `candidate_read[3]`); within it at TT and FF | sign-off's clocks check |
-| clock pin slew | at most 60 ps at TT | 1 of 26,672 clock pins over, 68.7 ps at lane 1's `prediction_stage[368]` (run 20: 7 pins, 118.7 ps) | sign-off's clocks check |
-| hold cells | under 1% of cell area (closure target) | 11,205 cells (run 20: 11,974 cells, 1,219 um2, 5.44% of standard-cell area) | own count on the routed database |
-| slew and capacitance | no pin over its limit | 3 pins over the slew limit at SS (worst 0.3209 ns against 0.32) and 13 at FF (0.3288 ns); no pin over its capacitance limit (worst 18.04 fF against 23.04) | sign-off's electrical check |
-| routing | overflow 0, first pass under about 5,000, clean within 90 minutes | overflow 0; clean in 1 h 34 min after 21 passes, the first leaving 53,060 (run 20: 73 minutes, nine passes, 53,089) | router log; sign-off's routing check passes |
-| DRC, LVS | clean | pass | sign-off's drc and lvs checks |
-| static drop | at most 3% of the supply | 1.67% on VDD (11.7 mV), 1.77% on VSS (12.4 mV) | sign-off's ir check |
+| function | final netlist equal to the RTL | not yet read on run 25 (run 22: equal, equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7) | sign-off's equiv, rtl and gatesim checks |
+| setup, core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | -50.8 ps, 149 of 54,398 endpoints, 2.47 ns in all; worst the motion write word (`motion.write_q`) into the history table; TT 101.8 ps, FF 137.8 ps (run 23, older RTL: -53.2 ps) | sign-off's slack check |
+| hold | at SS, TT and FF | -15.9 ps at SS (43 endpoints), -21.8 ps at TT (101), -29.7 ps at FF (204); worst `ref_rsp_data` into lane 0's response samples (run 22: -14.1, -18.2, -29.6 ps) | sign-off's slack check |
+| clock skew | at most 60 ps among `clk` sinks at SS (closure target) | late skew 143.3 ps, insertion 431.0 to 574.3 ps (run 22: 142.1 ps) | own clock report on the extracted block |
+| port registers | within sign-off's port skew bar (47.15 ps at SS) | not yet read on run 25; the finishing stage's own report puts 27 of 1,344 port registers more than 30 ps from the mean insertion (worst -39.3 ps) | sign-off's clocks check |
+| clock pin slew | at most 60 ps at TT | not yet read on run 25 | sign-off's clocks check |
+| hold cells | under 1% of cell area (closure target) | 10,549 cells, 1,077 um2, 3.4% of the 31,657 um2 of standard cells (run 22: 11,205 cells) | own count on the final netlist |
+| slew and capacitance | no pin over its limit | 57 pins over the slew limit at SS (worst 0.4404 ns against 0.32), 47 at TT and 65 at FF (worst lane 0's list-builder scan enables, 0.405 ns); no pin over its capacitance limit (worst 19.84 fF against 23.04) (run 22: 3 and 13 pins) | sign-off's electrical check |
+| routing | overflow 0, first pass under about 5,000, clean within 90 minutes | overflow 0; clean in 1 h 20 min after five passes, the first leaving 38,770 (run 22: 1 h 34 min, 21 passes, 53,060) | router log; sign-off's routing check not yet read |
+| DRC, LVS | clean | not yet read on run 25 | sign-off's drc and lvs checks |
+| static drop | at most 3% of the supply | not yet read on run 25 | sign-off's ir check |
 | lane cycles per shape | at most 24 | 23.89 | bench `test=workload` |
 | lane rate at three to five lanes | one shape every 24 cycles on average in every lane | current RTL, 3,000 shapes, every lane within 7 cycles of one shape every 24 in 509 of 512 draws of a steady write stream with five lanes (worst 10 behind), 255 of 256 of back-to-back `STATUS` reads (worst 8), and in every draw with four lanes (worst 6) and three (worst 5); no slot without a shape (longest gap 39 cycles); at a round trip of 19 cycles 511 of 512 five-lane draws (worst 9) and every four- and three-lane draw | `test=write_stream` and `test=status_reads`, seeds 1 to 512 and 1 to 256 |
 | shape hand-off | bounded | every accepted shape enters a lane one or two cycles after acceptance, asserted in every bench run | bench |
-| scan enable in shift mode | timed, 4 ns outside at 10 ns | 26,869 of 26,869 pins timed, setup 3,891.8 ps at SS, hold 14.6 ps at FF | `make check-scan-enable` |
+| scan enable in shift mode | timed, 4 ns outside at 10 ns | 26,866 of 26,866 pins timed, setup 3,915.2 ps at SS, hold -10.2 ps at FF (lane 0's list-builder scan enables, through the buffers that the slew repair put on `scan_en`) | `make check-scan-enable` |
 | last prediction beat to first result beat | at most 8 cycles | 8 (5 + lanes), asserted in every bench run | bench |
 | coverage | 90% of lines and branches | pass | sign-off's coverage check |
 | mutants | sign-off's bars | 27 of 30 caught, 20 of 20 in control logic (current RTL) | sign-off's mutant check |
-| cells | about 47,000 (requirement's estimate) | 137,212 at synthesis of run 22 (run 17's RTL: 136,565) (specification's corrected plan: about 136,000); sign-off's size check passes | synthesis |
-| outline | 3:2, 53%, die at most 54,814 um2 | 286.74 x 191.16 um, 54,813 um2, the outline fixed at RTL freeze; the scan netlist fills 53.73% of its core | floorplan stage; sign-off's goals |
-| floorplan check | passes on the routed block | fails on utilisation only, 58.92% against 53% + 4 (placed: passes, 55.15%) | own check |
-| idle power | at most 15% of full load | 10.7% (3.82 of 35.76 mW of standard cells) | power table |
-| one lane busy | at most 45% of full load | 40.0% with lane 0 alone enabled and fed back to back | power table |
-| flops behind clock gates | at least 90% | 99.33% (26,492 of 26,672) | power table |
-| SLVT share | at most 35% of cells | 6.19% (9,509 of 153,542) | power table |
-| scan | 16 chains, every flop | 16 of 16 chains, 26,672 of 26,672 flops shifted through; the four-state reset run passes on the RTL and the final netlist (commit 21aced2) | own checks on the final netlist |
-| total power | | 55.17 mW at TT on `test=workload`, the SRAMs' abstract estimate included | sign-off's power check |
-| hand-off views | read back, port models within budget | 6 of 6 steps pass; worst port margin 45.9 ps (SS, output `ref_req_data[158]`) and 30.4 ps (FF hold, `ref_rsp_data[415]`) | `make check-handoff` |
+| cells | about 47,000 (requirement's estimate) | 135,786 at synthesis of run 25 (specification's corrected plan: about 136,000); sign-off's size check not yet read | synthesis |
+| outline | 3:2, 53%, die at most 54,814 um2 | 286.74 x 191.16 um, 54,813 um2, the outline fixed at RTL freeze; the scan netlist fills 53.88% of its core | floorplan stage; sign-off's goals |
+| floorplan check | passes on the routed block | fails on utilisation only, 58.53% against 53% + 4 (run 22: 58.92%) | own check |
+| idle power | at most 15% of full load | 11.1% (3.88 of 35.04 mW of standard cells) | power table |
+| one lane busy | at most 45% of full load | 41.3% with lane 0 alone enabled and fed back to back | power table |
+| flops behind clock gates | at least 90% | 99.29% (26,480 of 26,669) | power table |
+| SLVT share | at most 35% of cells | 6.72% (10,191 of 151,615) | power table |
+| scan | 16 chains, every flop | 16 of 16 chains, 26,669 of 26,669 flops shifted through; the four-state reset run passes on the final netlist | own checks on the final netlist |
+| total power | | not yet read on run 25 (run 22: 55.17 mW at TT on `test=workload`) | sign-off's power check |
+| hand-off views | read back, port models within budget | 6 of 6 steps pass; worst port margin 48.8 ps at SS (hold, `scan_in[15]` on `csr_clk`) and 28.3 ps at FF (hold, `ref_rsp_data[34]`) | `make check-handoff` |
 
 ## Closed and open
 
@@ -100,40 +81,29 @@ Closed:
 - The outline: the floorplan stage holds the die at 286.74 x 191.16 um
   (54,813 um2), the outline fixed at RTL freeze, and the floorplan check
   holds the die to it.
-- On run 22: the final netlist equal to the RTL, DRC, LVS and routing
-  clean, static drop 1.77% at worst, power by load case within its limits
-  (idle 10.7%, one lane busy 40.0%), 99.33% of flops gated and 6.19% SLVT
-  cells (`doc/power_table.rst`), and the hand-off views read back.
+- On run 25: routing clean with no overflow, 16 scan chains through every
+  flop, the four-state reset run on the final netlist, power by load case within its limits (idle 11.1%, one lane busy 41.3%), 99.29% of flops gated and 6.72% SLVT cells (`doc/power_table.rst`), and the hand-off views read back.
 
 Open (each with its cause in `signoff/pending` and the run records):
 
-- Setup (-103.3 ps at SS on run 22). The repair at global route met setup
-  on the router's figures in every pass, and its last incremental route
-  took lane 0's history copies back to -104.3 ps. The flow now ends that
-  stage with a setup pass and a hold pass on its last route, each routed
-  again (commit 8e55b49; commit 921437b writes the stage's repeated steps
-  as procs with the same commands, a form that has not run). Run 23, run 22's balanced database through the
-  new stage, reads -14.8 ps, -0.12 ns and hold -25.4 ps at global route,
-  and -53.2 ps, -3.65 ns and hold -16.5 ps extracted after its clean
-  detailed route, and sign-off's slack check -53.2 ps on 383 endpoints; the
-  five worst endpoints are the history table's own registers
-  (runs/r23-last-route-passes.rst).
-- Hold (-29.6 ps at FF on run 22; -3.6 ps at SS and -8.2 ps at FF on run
-  23), hold cells (11,205 on run 22) and clock skew (142.1 ps late skew on
-  run 22, 143.6 ps on run 23; 2 port registers over the bar at SS and 1
-  clock pin over 60 ps of slew at TT on run 22; sign-off's clocks check has
-  not run on run 23).
-- Slew at SS and FF (16 pins just over 0.32 ns on run 22, 3 at SS on run
-  23).
-- The floorplan check fails on the routed block's utilisation (58.92% on
-  run 22, 59.00% on run 23, against 53% + 4).
-- The first detailed-route pass leaves 40,860 violations on run 23 (53,060
-  on run 22) against a target of about 5,000, and the route took 1 h 57 min
-  on run 23 (1 h 34 min on run 22) against 90 minutes.
-- The whole sign-off run took 8,138 s on run 22, most of it the constraint
-  audit, one mode after the other on one thread.
-- The current RTL has not been laid out or signed off; every layout figure
-  here is of the RTL before it.
+- Setup (-50.8 ps at SS on run 25, 149 endpoints). The repair at global
+  route ended at -35.6 ps on the router's figures. Its incremental route
+  after the second setup pass ended congested, and the full route that the
+  flow now runs in its place cost setup (-15.8 ps before it, -80.7 ps at
+  the start of the passes on the last route, which took it back to
+  -37.5 ps).
+- Hold (-15.9, -21.8 and -29.7 ps at SS, TT and FF on run 25), worst on
+  `ref_rsp_data` into lane 0's response samples, which the hold passes
+  could not take up within their 30 ps setup margin; hold cells (10,549)
+  and clock skew (143.3 ps late skew).
+- Slew: 47 to 65 pins over 0.32 ns on run 25 (3 at SS on run 23), the
+  worst on lane 0's list-builder scan enables. The scan enable's own hold
+  at FF misses by 10.2 ps on the same branch (`make check-scan-enable`).
+- The floorplan check fails on the routed block's utilisation (58.53% on
+  run 25, against 53% + 4).
+- The first detailed-route pass leaves 38,770 violations on run 25 against
+  a target of about 5,000; the route took 1 h 20 min.
+- The whole sign-off run of run 25 had not ended when this was written.
 - The lane rate with five lanes: of 768 draws of `test=write_stream` and
   `test=status_reads` outside the list, four end one lane 8 to 10 cycles
   behind one shape every 24. In the list, `test=workload` seed 21 with
@@ -167,19 +137,19 @@ Open (each with its cause in `signoff/pending` and the run records):
 
 Each stage runs again only when the content of its inputs changes, and every
 stage key holds `THREADS`, so a call with another thread count rebuilds from
-synthesis. Run 22 took 2 minutes for synthesis, 23 for
-placement, 13 for the tree stage, 9 for global routing with the balance and
-39 for the repair on the router's parasitics, 100 for detailed routing and
-5 for finishing, on 12 threads beside short bench and mutant runs. On run
-23 the repair with its passes on the last route took 62 minutes and the
-detailed route 117, on 12 threads. The
-whole sign-off run on run 22 took 8,138 s (2 h 16 min): the checks of the
-RTL and the netlist ended within 11 minutes and slack, electrical,
-placement and macros within 32, while the constraint audit ran one mode
-after the other on one thread (about 45 minutes each), and the checks that
-ended after it (power, drop, crossings, routing) waited for it.
+synthesis. Run 25 took 2 minutes for synthesis, 24 for placement, 16 for
+the tree stage, 8 for global routing with the balance, 77 for the repair
+on the router's parasitics (with one full route in place of a congested
+incremental one), 86 for detailed routing and 5 for finishing, on 12
+threads beside short bench runs. The whole sign-off run on run 22 took
+8,138 s (2 h 16 min): the checks of the RTL and the netlist ended within
+11 minutes and slack, electrical, placement and macros within 32, while
+the constraint audit ran one mode after the other on one thread (about 45
+minutes each), and the checks that ended after it (power, drop, crossings,
+routing) waited for it.
 `ECO=1` puts the older ECO stage back between routing and finishing; its
-route draws every signal wire again (3 h 47 min on run 15).
+route draws every signal wire again (3 h 47 min on run 15, flow of commit
+0b93ac8). Run 25 did not need it, and no metal-change script exists.
 
 ## Tools
 
