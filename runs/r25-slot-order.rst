@@ -198,8 +198,34 @@ slew misses grew from run 23's three pins; the worst sit on lane 0's
 list-builder scan enables, whose branch also misses the scan enable's own
 hold at FF by 10.2 ps (``make check-scan-enable``: ``scan_en`` through
 ``wire14015``, ``load_slew14014`` and ``wire13934`` to lane 0's
-``builder.address[55]``). Why the last passes left that branch over the
-limit has not been read.
+``builder.address[55]``). The 57 pins at SS sit on about ten nets, read
+from the final database outside the flow: most are driven by buffers from
+placement (``place8641``, a BUFx24 with 93 loads; ``place10682``, a BUFx5
+with 14), two by hold cells, and the worst by a BUFx2. The stage's last
+slew and capacitance pass runs before the passes on the last route, so
+what those passes and their route change is not repaired for slew.
 
-The whole sign-off run on this layout had not ended when this record was
-written.
+One whole sign-off run (``make signoff``, 4,712 s) ends SIGNOFF OPEN: 25
+checks pass, among them equiv, rtl, gatesim, crossings, drc, lvs, routing,
+ir (1.70% at worst) and power (54.51 mW at TT on ``test=workload``), and
+slack, clocks and electrical stand in ``signoff/pending``. The clocks
+check finds 6 of 1,370 port registers over the port skew bar at SS (worst
+lane 2's ``next_shape``, 66.3 ps against 47.15) and 3 at TT and FF; no
+clock pin is over 60 ps of slew at TT (worst 47.9 ps).
+
+.. code-block:: text
+
+   SIGNOFF OPEN mrg (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks on the final netlist and database: scan shift (16 of 16
+chains, 26,669 flops), the four-state reset run, power and gating (99.29%
+of flops gated, 6.72% SLVT cells) and the hand-off views (6 of 6 steps,
+worst port margin 48.8 ps at SS and 28.3 ps at FF) pass. The scan enable's
+check fails on hold at FF (-10.2 ps, above), and the floorplan check on
+utilisation only (58.53% against 53% + 4). ``doc/power_table.rst`` was
+generated again from this netlist (idle 11.1%, one lane busy 41.3%).
+
+The balance stage ran once more when its stage key was rewritten by hand
+after the route script's comments changed; it read the same figures (-213.3 ps, hold
+-70.3 ps, late skew 141.2 ps, 1,375,573 um of wire), and the later stages'
+databases were kept, their keys checked against the current inputs.

@@ -38,8 +38,8 @@ commit f2fa10f (late entry, the uncapped debt and stores in slot order)
 with the same flow, built from synthesis on 12 threads; its repair at global
 route stopped four times where the incremental route after the second setup
 pass ended congested, and ran through once that route, on congestion, was
-followed by a full route (commit c76cbee); it was routed clean, and its
-sign-off row is sign-off's slack check alone.
+followed by a full route (commit c76cbee); it was routed clean and measured
+by one whole sign-off run.
 Runs 5 to 8 and 10 had no
 timing repair after the tree. A record of each run that decided something
 is beside this table.
@@ -107,5 +107,5 @@ run stage     lanes  WNS (ps)   TNS (ns)   hold (ps) overflow   DRC    area (um2
 25  tree      3      -52.9      -0.1       0.2       n/a        n/a    30,995       Run 25
 25  global    3      -35.6      -0.2       -23.8     0          n/a    31,657       Run 25
 25  detail    3      -50.8      -2.5       -34.8     0          0      31,657       Run 25
-25  sign-off  3      -50.8      -2.5       -29.7     n/a        n/a    31,657       Run 25
+25  sign-off  3      -50.8      -2.5       -29.7     n/a        0      31,657       Run 25
 === ========= ====== ========== ========== ========= ========== ====== ============ ====================
